@@ -2,6 +2,7 @@
 module config_registers (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire        cmd_valid,
   input  wire        cmd_write,
   input  wire [15:0] cmd_addr,
@@ -99,12 +100,11 @@ module config_registers (
   wire progress_start = cmd_valid && !cmd_write && hit_progress_lo;
 
   // CONFIGURATION REGISTERS
-  // Every clock gate here takes rst as its test enable, which opens it for the synchronous reset.
-  // In shift mode rst follows the rst_n pin, so rst_n must be held low while the chains shift.
+  // Every gate opens during reset so that the synchronous reset reaches its registers.
   clock_gate u_gate_rail_enable (
     .clk         (clk),
-    .enable      (write_accepted && hit_rail_enable),
-    .test_enable (rst),
+    .enable      (rst || (write_accepted && hit_rail_enable)),
+    .test_enable (scan_en),
     .gated_clk   (rail_enable_clk)
   );
 
@@ -117,8 +117,8 @@ module config_registers (
 
   clock_gate u_gate_stripe_size (
     .clk         (clk),
-    .enable      (write_accepted && hit_stripe_size),
-    .test_enable (rst),
+    .enable      (rst || (write_accepted && hit_stripe_size)),
+    .test_enable (scan_en),
     .gated_clk   (stripe_exponent_clk)
   );
 
@@ -131,8 +131,8 @@ module config_registers (
 
   clock_gate u_gate_rail_timeout (
     .clk         (clk),
-    .enable      (write_accepted && hit_rail_timeout),
-    .test_enable (rst),
+    .enable      (rst || (write_accepted && hit_rail_timeout)),
+    .test_enable (scan_en),
     .gated_clk   (rail_timeout_clk)
   );
 
@@ -145,8 +145,8 @@ module config_registers (
 
   clock_gate u_gate_rail_weight (
     .clk         (clk),
-    .enable      (write_accepted && hit_rail_weight),
-    .test_enable (rst),
+    .enable      (rst || (write_accepted && hit_rail_weight)),
+    .test_enable (scan_en),
     .gated_clk   (rail_weight_clk)
   );
 
@@ -159,8 +159,8 @@ module config_registers (
 
   clock_gate u_gate_progress_select (
     .clk         (clk),
-    .enable      (write_accepted && hit_progress_select),
-    .test_enable (rst),
+    .enable      (rst || (write_accepted && hit_progress_select)),
+    .test_enable (scan_en),
     .gated_clk   (progress_select_clk)
   );
 
@@ -201,8 +201,8 @@ module config_registers (
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (count_event[k] || clear),
-        .test_enable (rst),
+        .enable      (rst || count_event[k] || clear),
+        .test_enable (scan_en),
         .gated_clk   (counter_clk)
       );
 
@@ -241,8 +241,8 @@ module config_registers (
 
   clock_gate u_gate_progress_word (
     .clk         (clk),
-    .enable      (progress_read_done),
-    .test_enable (rst),
+    .enable      (rst || progress_read_done),
+    .test_enable (scan_en),
     .gated_clk   (progress_word_clk)
   );
 
