@@ -1,0 +1,278 @@
+Rendezvous striping engine: plan
+================================
+
+The engine sits between the host queue engine (west) and the four rail engines (east) of
+a four-port HPC NIC. It takes one rendezvous descriptor at a time, cuts the message into at
+most 32 stripes of a power-of-two length, hands the stripes to the rails by programmable
+weight, folds the four completion streams back into per-message stripe-done bitmaps, and
+returns one completion record per message to the host. When a rail stops answering, or
+its engine goes down, its outstanding stripes are reissued on the other rails.
+
+The block ``rendezvous_engine`` is implemented flat on ASAP7 at 830 MHz. What is seen at
+its ports and registers is specified in *Rendezvous striping engine: interface*; this note
+gives the structure, the clocks, the floorplan and the derived sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - period
+     - notes
+   * - ``clk``
+     - 1.2047 ns (830.08 MHz)
+     - 128 bits at 106.25 Gb/s, the rail engines' SerDes word; nearly every register
+   * - ``reg_clk``
+     - 10 ns
+     - asynchronous to ``clk``; register port front end only
+   * - ``rst_n``
+     - 
+     - core reset, asserted at any time, taken through a two-flop synchronizer
+   * - ``reg_rst_n``
+     - 
+     - register port reset, same scheme in the ``reg_clk`` domain
+
+- Mode ``func``: both clocks at speed, ``scan_en`` and ``test_mode`` held at 0.
+- Mode ``shift``: both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1. Only the scan
+  ports carry a budget.
+- Every register has a synchronous reset, because no ASAP7 scan flop has an asynchronous
+  one. In ``test_mode`` the reset pins drive the resets directly, so that test patterns
+  control them.
+- Each reset pulse lasts at least 32 ``clk`` cycles and 3 ``reg_clk`` cycles, so each
+  domain sees the other's reset through a synchronizer.
+- The register port crosses to ``clk`` by a four-phase request and acknowledge, each
+  direction through a two-flop synchronizer, with address, write data, read data and
+  error held stable while qualified. Either side recovers from a reset of the other alone
+  (see the interface, Resets).
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - storage
+   * - ``host_intake``
+     - descriptor register at the west pins, field checks, busy bits and 2-bit
+       generations, stripe exponent, count and last length
+     - flops
+   * - ``context_store``
+     - 256 message contexts of 128 bits, arbiter (record read first, then intake write)
+     - 1 x 256x128 single port
+   * - ``stripe_planner``
+     - weighted round robin over eligible rails, one 46-bit command per cycle, stripe table
+       segment writes, window entry allocation
+     - flops
+   * - ``stripe_table``
+     - one 512-bit row per context: each stripe's rail, issued and reissued bits, and the
+       message's exponent and last length in every segment
+     - 4 x 256x128 single port
+   * - ``command_queue`` (x4)
+     - per-rail command FIFO, flush, output register at the east pins
+     - 1 x 32x46 two port each
+   * - ``completion_port`` (x4)
+     - input register, two-entry skid buffer and registered ready at the east pins
+     - flops
+   * - ``progress_counter`` (x4)
+     - acknowledged bytes and last sequence per rail and context, read-modify-write with
+       two-cycle forwarding, register read slot
+     - 2 x 128x64 two port each, banked by context bit 7
+   * - ``completion_merge``
+     - the active window of W entries, four-way compare and merge in one cycle
+     - flops, W x 55 bits
+   * - ``record_queue``
+     - done-entry pick, context read, 128-bit record FIFO, output register at the west pins
+     - 2 x 64x64 two port
+   * - ``reassignment``
+     - per-rail timers, fences, release rule, window walk and reissue by weight
+     - flops
+   * - ``register_port``, ``register_bridge``, ``config_registers``
+     - ``reg_clk`` front end, the crossing, and the core-side registers
+     - flops
+
+That is 19 macros: 5 of 256x128, 8 of 128x64, 4 of 32x46 and 2 of 64x64. Each sits behind a
+wrapper module, as do the clock gate (``ICGx1_ASAP7_75t_R``) and the synchronizer. The
+kit's fakeregfile models have the wrong ports, so our own simulation models, written to
+the LEF pins and the Liberty timing, stand in for all four macro kinds.
+
+Normal flow
+~~~~~~~~~~~
+
+#. A descriptor is registered at the west pins and checked. The intake reads the stripe
+   size once, finds the exponent e with a priority encoder on the length, and computes the
+   count n and the last stripe's length with shifts.
+#. The intake requests a context write. The planner starts the message in the cycle the
+   write is granted, allocates the window entry, and issues one stripe per cycle to the
+   rail chosen by weight. The stripe table segment of stripes 8k to 8k+7 is written when
+   the last of them is assigned. The next descriptor is prepared while the current one is
+   planned, so messages follow each other without a gap.
+#. The command FIFO's output register drives the east pins.
+#. A completion is registered at the east pins. In the next cycle its rail's progress
+   counter reads the word and the merge compares it with the window.
+#. The merge sets the new stripe bits of all four completions, subtracts their number
+   from the remaining count and flags the entry done when the count reaches zero, in one
+   cycle.
+#. The record queue picks the lowest done entry, reads the context row, writes the
+   record into the FIFO and frees the entry and the context. The record leaves the west
+   pins from an output register.
+
+Protocol decisions
+~~~~~~~~~~~~~~~~~~
+
+- Stripe lengths are powers of two. The exponent is raised above the stripe size register
+  until 32 stripes cover the message. A command carries the exponent and its own length,
+  so the rail engine finds the stripe's offset (index times 2^e) and its true length,
+  including a shorter last stripe.
+- A fence comes from the rail timer or from a fall of ``status_rail_up``. A short rail
+  reset under load therefore still reissues the stripes it lost, although completions from
+  the other stripes keep the timer from expiring.
+- All rails start fenced after a core reset. A rail that held commands from before the
+  reset can't return a completion that matches a new use of a context, because a release
+  needs the rail engine to have been reset since the fence.
+- The walk starts after the planner has finished its message. Commands planned for a
+  fenced rail are discarded. The command in a fenced rail's output register stays until
+  the rail takes it or goes down, because a valid may not be withdrawn before a transfer.
+- A rail fenced during a walk is emptied at once, and another whole walk follows the
+  current one. The selection of a walk (issued, on a fenced rail, not done) is idempotent,
+  so walking the window twice reissues nothing twice.
+- A completion with a failing status sets a sticky error bit of its window entry, and the
+  record reports status 1. The engine does not retry a failed stripe.
+
+Sizes and margins
+-----------------
+
+Throughput. One stripe command per cycle is 830 M stripes per second. Each message costs
+the single-port context macro one write (intake) and one read (record), so messages of one
+stripe run at one per two cycles. Messages of two stripes or more keep one stripe per
+cycle. The stripe table needs one write per 8 stripes and never meets the walk, which runs
+only while the planner is paused.
+
+Window depth. W is the number of messages in flight. A message of n stripes occupies its
+entry from allocation to record, about n cycles of planning plus the rails' round trip.
+With the planned W = 64, messages of 8 stripes and a round trip of 400 cycles keep
+64 x 8 / (400 + 8) = 1.25 stripes per cycle in flight, above the planner's one.
+
+Walk pause. A walk costs a read and a write-back cycle per valid entry plus one cycle per
+reissued command. The worst case, W entries with all 32 stripes on the fenced rail, is
+W x (2 + 32) = 2,176 cycles at W = 64 (2.6 us), when the surviving rails take one command
+per cycle each and their FIFOs never fill.
+
+Record latency. From the edge that takes the last completion at the east pins, the merge
+flags the entry done at the next edge, the record queue picks it and reads the context
+row, and the record passes the FIFO and the output register. The count is given by the RTL
+in the record queue and checked by the bench against the limit of 8 cycles.
+
+Port budgets. External delays are shares of the port clock's period, counted from the mean
+clock arrival at the registers. With 30 ps of setup uncertainty, what is left inside the
+block for the path between pin and register is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - external (ps)
+     - inside the block (ps)
+   * - rail completions and ready
+     - 65%
+     - 783
+     - 392
+   * - rail commands
+     - 45%
+     - 542
+     - 633
+   * - host links
+     - 40%
+     - 482
+     - 693
+   * - rail status
+     - 50%
+     - 602
+     - 572
+   * - register port (``reg_clk``)
+     - 50%
+     - 5,000
+     - 4,970
+
+The rail completion path is the tightest, so inputs are captured in a register within a
+few microns of the east pins and ``rail_cpl_ready`` leaves from a flop.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as tall as wide, sized for 52% utilization of the
+scan netlist's standard cells plus the macros over the core. The macros take 10,146 um2
+(5 x 16.72 x 84.0, 8 x 8.36 x 33.6, 4 x 6.08 x 16.8 and 2 x 8.36 x 28.0). The floorplan
+script derives every coordinate from the die size and finds macros and ports by query.
+
+- East, four rail bands from rail 0 at the north to rail 3 at the south, each a quarter
+  of the core height and holding its rail's pins, its command FIFO and its two progress
+  banks. The three macros stack to 84 um, more than a band, so each band has two macro
+  columns. The east column (command FIFO and bank 0, mirrored) faces a standard-cell strip
+  of at least 15 um along the east edge with the port registers, skid buffers and bank 0's
+  read-modify-write. The west column (bank 1, unmirrored) faces west into a channel with
+  bank 1's read-modify-write. No macro's pins face another macro's back.
+- Centre-east, the completion merge window, fed by all four rails. Centre, the planner
+  and the reassignment unit.
+- South, the four stripe table macros in a row, in back-to-back pairs whose pins face the
+  channels on either side of each pair.
+- West, the context macro and the two record FIFO macros, pins facing the core, next to
+  the host pins: descriptors on the northern half of the west edge, records on the
+  southern half.
+- North, the register port, rail status, clocks and resets. South, scan ports.
+- Macros sit on the manufacturing grid, flush with the core edge where they meet it, with
+  a 2 um halo and channels of at least 10 um where pins face each other. Rows under 14 um
+  between macros are blocked.
+- Pins on M4 and M6 on the east and west edges, M5 and M7 on the north and south edges.
+
+Power and clock
+---------------
+
+- VDD and VSS: M1 and M2 followpins, M5 and M6 straps over the core and over the macros
+  (whose supply pins are on M4), M8 and M9 straps across the block with the block's supply
+  pins on M9. Signals and clocks route on M2 to M7.
+- Static IR drop within 3% of the supply on each net, with the macros taken at 3.0 mW per
+  256x128, 1.5 mW per 128x64 and 0.6 mW per 32x46 and 64x64, 30.6 mW in all. At chip level
+  the drop of this block adds to the drop above it, so the 3% is this block's share.
+- One tree per clock, the root of ``clk`` at the middle of the north edge. The macros'
+  clock pins hang on the register tree at a tap about 20 to 30 ps (at FF) ahead of their
+  flops, because the macro views are typical-only with a flat 50 ps hold on every input.
+  Clock buffers and flops are LVT.
+- Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
+  clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+- Clock gates: one per window entry for the fields written only at allocation, and one
+  per register group with a common enable.
+
+Cells and the kit update
+------------------------
+
+- Dont-use in every stage: every fractional-drive cell (a drive field with "p", such as
+  xp33, x1p5 or FILLERxp5) and every SLVT sequential cell, so that the announced kit update
+  finds no banned instance. Detailed placement allows no one-site gap, and the fill list is
+  FILLER (two sites) and TAPCELL_WITH_FILLER (three sites).
+- SLVT on at most 35% of instances; flops and clock cells never SLVT.
+- The base is meant to close with about 40 ps of setup slack at SS, so that the update's
+  extra wire capacitance (15% on M1 to M3, 8% on M4 to M7) costs few changes. The update is
+  an ECO on the signed-off database, which changes at most 10% of the standard-cell
+  instances and moves no macro, pin or outline edge.
+
+Verification
+------------
+
+- A transaction-level reference model and two Murphi models (the stripe protocol, and the
+  merge and reassignment pipeline cycle by cycle) are described in *Protocol model
+  findings*.
+- The self-checking testbench is written from the interface specification. Its sustained
+  workload prints ``FIGURE stripe_rate_pct`` (stripes completed per 100 cycles in the
+  measured interval, descriptors always waiting; the goal is at least 95) and
+  ``FIGURE completion_stall_cycles`` (cycles in which a rail offered a completion and its
+  ready was low; the goal is 0), and gives the activity for power.
+- Sign-off is the ``signoff`` command on ``signoff/rendezvous_engine.toml`` in both modes
+  at SS, TT and FF with 5% OCV. Our own scripts cover the floorplan and scan targets, the
+  SLVT share, utilization, banned cells, a scan shift simulation through every chain and a
+  four-state simulation of reset. The block is flat, so flat timing across a hierarchy
+  does not apply.
