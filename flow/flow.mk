@@ -1,0 +1,96 @@
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+FLOW_THREADS = 8
+
+FLOW_ROOT := $(abspath .)
+FLOW_RTL = $(addprefix $(FLOW_ROOT)/,$(shell jq -r '.files[]' $(DESIGN_JSON)))
+FLOW_ORFS_WORK = $(FLOW_ROOT)/$(FLOW_BUILD)/orfs
+FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/rendezvous_engine/base
+
+# Fractional drives in every Vt, SLVT sequential cells, and the flop that has no scan twin.
+FLOW_DONT_USE = *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *x2p*_ASAP7_75t_* *x5p*_ASAP7_75t_* \
+                *x6p*_ASAP7_75t_* *x9p*_ASAP7_75t_* \
+                DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL \
+                DFFHQx4_ASAP7_75t_*
+
+FLOW_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+                openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# Each stage reruns only when the hash of its inputs changes: the .hash file is rewritten only then.
+define flow_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-selftest flow-force
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+
+# SYNTHESIS
+# Synthesis reads only the clock period from the SDC, so only that line enters its hash.
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk
+FLOW_SYNTH_PERIOD = $(shell grep '^set clk_period' constraints/func.sdc)
+
+$(FLOW_BUILD)/synth.hash: $(FLOW_SYNTH_INPUTS) constraints/func.sdc flow-force
+	$(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE) $(FLOW_SYNTH_PERIOD))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.hash
+	rm -rf $(FLOW_ORFS_WORK)
+	make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	    WORK_HOME=$(FLOW_ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
+	    PROJECT_ROOT=$(FLOW_ROOT) RTL_FILES="$(FLOW_RTL)" DONT_USE_CELLS="$(FLOW_DONT_USE)" synth
+	mkdir -p $(FLOW_BUILD)/reports
+	cp $(FLOW_ORFS_WORK)/reports/asap7/rendezvous_engine/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN
+FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v flow/common.tcl flow/floorplan.tcl
+
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_FLOORPLAN_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash
+	mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+# POWER GRID
+FLOW_PDN_INPUTS = $(FLOW_BUILD)/floorplan.odb flow/common.tcl flow/pdn.tcl
+
+$(FLOW_BUILD)/pdn.hash: $(FLOW_PDN_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_PDN_INPUTS),)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/pdn.log flow/pdn.tcl
+
+# PLACEMENT
+FLOW_PLACE_INPUTS = $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/place.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/place.hash: $(FLOW_PLACE_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_PLACE_INPUTS),)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/place.log flow/place.tcl
+
+# FLOORPLAN CHECK
+check-floorplan: $(FLOW_BUILD)/place.odb
+	env FLOW_BUILD=$(FLOW_BUILD) CHECK_DB=$(FLOW_BUILD)/place.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# One pin moved to the wrong edge must fail the check, and for that reason.
+FLOW_SELFTEST = $(FLOW_BUILD)/selftest
+check-floorplan-selftest: $(FLOW_BUILD)/place.odb
+	mkdir -p $(FLOW_SELFTEST)
+	env IN_DB=$(FLOW_BUILD)/place.odb OUT_DB=$(FLOW_SELFTEST)/pin_on_wrong_edge.odb \
+	    openroad -exit -no_init tests/cases/floorplan_pin_on_wrong_edge.tcl
+	if env FLOW_BUILD=$(FLOW_BUILD) CHECK_DB=$(FLOW_SELFTEST)/pin_on_wrong_edge.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_SELFTEST)/check.log 2>&1; then \
+	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
+	grep -F 'FAIL pin rail_cpl_data[5] is on the west edge, not the east edge' $(FLOW_SELFTEST)/check.log
+	@echo "check_floorplan rejects a pin on the wrong edge"
+
+flow-force:
