@@ -23,8 +23,10 @@ module command_queue (
   reg        full;
   reg        almost_full;
 
-  // A fenced rail takes nothing, so a flush in the same cycle as a write wins.
-  wire write_accept = write & ~fenced;
+  // A rail that is down is fenced in the next cycle, so it is flushed at once.
+  // A flush in the same cycle as a write wins.
+  wire flush        = fenced | ~rail_up;
+  wire write_accept = write & ~flush;
 
   // The write in flight from the planner or the walk is not yet in the count.
   assign space = ~full & ~(almost_full & write);
@@ -36,10 +38,10 @@ module command_queue (
   wire [45:0] read_data;
 
   wire take      = rail_cmd_valid & rail_cmd_ready;
-  wire arrive    = read_inflight & ~fenced;
+  wire arrive    = read_inflight & ~flush;
   wire [1:0] slots_used = {1'b0, rail_cmd_valid} + {1'b0, hold_valid} + {1'b0, read_inflight};
   wire room      = (slots_used < 2'd2) | ((slots_used == 2'd2) & take);
-  wire read      = ~fenced & (count != 6'd0) & room;
+  wire read      = ~flush & (count != 6'd0) & room;
 
   wire [5:0] count_next = count + {5'd0, write_accept} - {5'd0, read};
 
@@ -50,7 +52,7 @@ module command_queue (
       count         <= 6'd0;
       full          <= 1'b0;
       almost_full   <= 1'b0;
-    end else if (fenced) begin
+    end else if (flush) begin
       read_pointer  <= write_pointer;
       count         <= 6'd0;
       full          <= 1'b0;
@@ -75,7 +77,7 @@ module command_queue (
       read_inflight  <= 1'b0;
     end else begin
       read_inflight <= read;
-      if (fenced) begin
+      if (flush) begin
         rail_cmd_valid <= rail_cmd_valid & ~rail_cmd_ready & rail_up;
         hold_valid     <= 1'b0;
       end else if (rail_cmd_valid & ~rail_cmd_ready) begin
@@ -87,22 +89,18 @@ module command_queue (
     end
   end
 
+  wire out_open = ~flush & ~(rail_cmd_valid & ~rail_cmd_ready);
+
   always @(posedge clk) begin
-    if (~fenced & ~(rail_cmd_valid & ~rail_cmd_ready)) begin
-      if (hold_valid)
-        rail_cmd_data <= hold_data;
-      else
-        rail_cmd_data <= read_data;
-    end
+    if (out_open & hold_valid)
+      rail_cmd_data <= hold_data;
+    else if (out_open & arrive)
+      rail_cmd_data <= read_data;
   end
 
   always @(posedge clk) begin
-    if (hold_valid) begin
-      if (~(rail_cmd_valid & ~rail_cmd_ready))
-        hold_data <= read_data;
-    end else begin
+    if (arrive & (~hold_valid | out_open))
       hold_data <= read_data;
-    end
   end
 
   always @(posedge clk) begin

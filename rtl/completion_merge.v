@@ -250,7 +250,9 @@ module completion_merge #(
   end
 
   // NEXT FREE ENTRY
-  wire [W-1:0] valid_next = (entry_valid & ~pick_onehot) | ({W{alloc}} & free_onehot);
+  // An entry freed by a pick is offered one cycle later, which keeps the pick
+  // off this path. The intake counts the free entry a cycle later as well.
+  wire [W-1:0] valid_next = entry_valid | ({W{alloc}} & free_onehot);
   reg  [W-1:0] used_below;
   reg  [W-1:0] free_onehot_next;
   reg  [6:0]   free_index_next;

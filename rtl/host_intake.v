@@ -89,8 +89,9 @@ module host_intake #(
   reg  [255:0] busy;
   reg  [511:0] generation;
 
+  // A descriptor error takes the context but keeps its generation.
   wire        context_busy    = busy[head_context];
-  wire [1:0]  generation_next = generation[2*head_context +: 2] + 2'd1;
+  wire [1:0]  generation_next = generation[2*head_context +: 2] + {1'b0, ~head_error};
   wire        accept          = advance_head & ~context_busy;
   wire        drop            = advance_head & context_busy;
 

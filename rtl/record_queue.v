@@ -20,6 +20,9 @@ module record_queue (
 );
 
   // CONTEXT READ
+  // From the edge that takes the last completion, the merge, the pick, the
+  // context read, the FIFO write, the FIFO read and the output register take
+  // six edges, so the record can leave at the seventh (eighth after a steal).
   assign context_read    = pick_valid;
   assign context_address = pick_context;
 
@@ -53,7 +56,8 @@ module record_queue (
   reg  [5:0] write_pointer;
   reg  [5:0] read_pointer;
   reg  [6:0] count;
-  reg  [6:0] held;   // records past the pick: building or in the FIFO
+  reg  [6:0] held;         // records past the pick: building or in the FIFO
+  reg  [6:0] undelivered;  // records written and not yet taken by the host
 
   reg  read_inflight;
   reg  hold_valid;
@@ -67,7 +71,7 @@ module record_queue (
 
   // The pick of the previous cycle is already counted through pick_valid.
   assign room = (held + {6'd0, pick_valid}) < 7'd64;
-  assign records_queued = count[6] ? 6'd63 : count[5:0];
+  assign records_queued = undelivered[6] ? 6'd63 : undelivered[5:0];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -75,13 +79,15 @@ module record_queue (
       read_pointer  <= 6'd0;
       count         <= 7'd0;
       held          <= 7'd0;
+      undelivered   <= 7'd0;
     end else begin
       if (build_valid)
         write_pointer <= write_pointer + 6'd1;
       if (read)
         read_pointer <= read_pointer + 6'd1;
-      count <= count + {6'd0, build_valid} - {6'd0, read};
-      held  <= held + {6'd0, pick_valid} - {6'd0, read};
+      count       <= count + {6'd0, build_valid} - {6'd0, read};
+      held        <= held + {6'd0, pick_valid} - {6'd0, read};
+      undelivered <= undelivered + {6'd0, build_valid} - {6'd0, take};
     end
   end
 
@@ -102,17 +108,17 @@ module record_queue (
     end
   end
 
+  wire out_open = ~(host_cpl_valid & ~host_cpl_ready);
+
   always @(posedge clk) begin
-    if (~(host_cpl_valid & ~host_cpl_ready)) begin
-      if (hold_valid)
-        host_cpl_data <= hold_data;
-      else
-        host_cpl_data <= read_data;
-    end
+    if (out_open & hold_valid)
+      host_cpl_data <= hold_data;
+    else if (out_open & read_inflight)
+      host_cpl_data <= read_data;
   end
 
   always @(posedge clk) begin
-    if (~hold_valid | ~(host_cpl_valid & ~host_cpl_ready))
+    if (read_inflight & (~hold_valid | out_open))
       hold_data <= read_data;
   end
 

@@ -145,7 +145,7 @@ module stripe_planner (
   assign waiting_entry = {waiting[3][52:46], waiting[2][52:46], waiting[1][52:46], waiting[0][52:46]};
 
   wire [4:0]  head_exponent = waiting[0][19:15];
-  reg [25:0] head_full_bytes;
+  reg  [25:0] head_full_bytes;
 
   always @* begin
     for (i = 0; i < 26; i = i + 1)
