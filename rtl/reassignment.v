@@ -18,6 +18,7 @@ module reassignment #(
 
   // walk
   output wire                        walk_busy,
+  output reg                         walk_active,
   input  wire                        planner_idle,
   input  wire [3:0]                  waiting_valid,
   input  wire [27:0]                 waiting_entry,
@@ -103,7 +104,6 @@ module reassignment #(
   localparam PHASE_ISSUE = 2'd2;
 
   reg       walk_pending;
-  reg       walk_active;
   reg [1:0] phase;
   reg [W-1:0] visit;
 

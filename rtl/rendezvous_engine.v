@@ -221,6 +221,7 @@ module rendezvous_engine #(
   wire [7:0]   plan_table_address;
   wire [127:0] plan_table_data;
 
+  wire         walk_active;
   wire         walk_table_read;
   wire         walk_table_write;
   wire [7:0]   walk_table_address;
@@ -268,6 +269,7 @@ module rendezvous_engine #(
     .plan_segment (plan_table_segment),
     .plan_address (plan_table_address),
     .plan_data    (plan_table_data),
+    .walk_active  (walk_active),
     .walk_read    (walk_table_read),
     .walk_write   (walk_table_write),
     .walk_address (walk_table_address),
@@ -546,6 +548,7 @@ module rendezvous_engine #(
     .merged_new       (merged_new),
     .cmd_taken        (cmd_taken),
     .walk_busy        (walk_busy),
+    .walk_active      (walk_active),
     .planner_idle     (planner_idle),
     .waiting_valid    (waiting_valid),
     .waiting_entry    (waiting_entry),

@@ -7,6 +7,7 @@ module stripe_table (
   input  wire [7:0]   plan_address,
   input  wire [127:0] plan_data,
 
+  input  wire         walk_active,
   input  wire         walk_read,
   input  wire         walk_write,
   input  wire [7:0]   walk_address,
@@ -14,8 +15,10 @@ module stripe_table (
   output wire [511:0] read_data
 );
 
+  // The planner is paused for the whole walk, so the walk owns the data and
+  // address paths from a flop and only the enables wait for a command.
   wire       walk_access = walk_read | walk_write;
-  wire [7:0] address     = walk_access ? walk_address : plan_address;
+  wire [7:0] address     = walk_active ? walk_address : plan_address;
 
   // Segments past the last stripe are written with no issued stripe.
   wire [127:0] plan_segment_data [0:3];
@@ -32,7 +35,7 @@ module stripe_table (
     .enable (plan_write[0] | walk_access),
     .write  (plan_write[0] | walk_write),
     .addr   (address),
-    .wdata  (walk_write ? walk_data[127:0] : plan_segment_data[0]),
+    .wdata  (walk_active ? walk_data[127:0] : plan_segment_data[0]),
     .rdata  (read_data[127:0])
   );
 
@@ -41,7 +44,7 @@ module stripe_table (
     .enable (plan_write[1] | walk_access),
     .write  (plan_write[1] | walk_write),
     .addr   (address),
-    .wdata  (walk_write ? walk_data[255:128] : plan_segment_data[1]),
+    .wdata  (walk_active ? walk_data[255:128] : plan_segment_data[1]),
     .rdata  (read_data[255:128])
   );
 
@@ -50,7 +53,7 @@ module stripe_table (
     .enable (plan_write[2] | walk_access),
     .write  (plan_write[2] | walk_write),
     .addr   (address),
-    .wdata  (walk_write ? walk_data[383:256] : plan_segment_data[2]),
+    .wdata  (walk_active ? walk_data[383:256] : plan_segment_data[2]),
     .rdata  (read_data[383:256])
   );
 
@@ -59,7 +62,7 @@ module stripe_table (
     .enable (plan_write[3] | walk_access),
     .write  (plan_write[3] | walk_write),
     .addr   (address),
-    .wdata  (walk_write ? walk_data[511:384] : plan_segment_data[3]),
+    .wdata  (walk_active ? walk_data[511:384] : plan_segment_data[3]),
     .rdata  (read_data[511:384])
   );
 
