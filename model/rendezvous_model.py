@@ -316,7 +316,9 @@ class RendezvousEngine:
     def rail_timer_expired(self, rail):
         if self.rail_timeout == 0:
             raise ModelError("rail timer expired while disabled")
-        if self.fenced[rail] or self.outstanding[rail] == 0:
+        # The timer also runs while a command waits at the pins, so that a rail that stops
+        # taking commands is fenced.
+        if self.fenced[rail] or (self.outstanding[rail] == 0 and not self.commands[rail]):
             raise ModelError("rail %d timer expired with nothing outstanding" % rail)
         self._fence(rail)
         self._advance()
