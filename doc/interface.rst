@@ -215,9 +215,11 @@ length [95:64], generation [97:96], exponent [102:98], stripes [108:103], descri
 [109], zero above.
 
 Stripe table row (512 bits, internal, four 128-bit segments; segment k holds stripes 8k to
-8k+7): stripe 8k+j occupies bits [12j+11:12j] of segment k as rail [1:0], issued [2],
-reissued [3] and zero above; bits [127:96] of every segment hold the message's exponent
-[100:96] and last stripe bytes_minus_one [126:101].
+8k+7): stripe 8k+j occupies bits [4j+3:4j] of segment k as rail [1:0], issued [2] and
+reissued [3]; bits [127:96] of every segment hold the message's exponent [100:96] and last
+stripe bytes_minus_one [126:101]. The planner writes all four segments for every message,
+with zero fields for stripes at or above the stripe count, so a walk never sees a stripe
+of an earlier use of the context.
 
 Window entry (flops, one of W): valid, done, context (8), generation (2), stripe-done
 bitmap (32), remaining count (6), error (1), rail-seen (4).
@@ -241,7 +243,8 @@ The intake checks the descriptor:
   are not all zero fails its field check. It takes a window entry and its context, sends
   no stripe, and returns a record with status 2, stripes 0 and exponent 0.
 - Otherwise the context becomes busy and its generation is incremented (modulo 4) before
-  use; every context's generation is 0 after a core reset, so the first use is 1.
+  use; every context's generation is 0 after a core reset, so the first use is 1. A
+  descriptor error leaves the generation as it was, and its record carries that value.
 
 The intake reads ``STRIPE_SIZE`` (exponent s) once per descriptor. The stripe exponent e is
 the least value not below s for which length <= 32 x 2^e. The stripe count is
@@ -256,7 +259,8 @@ Rails are chosen by weighted round robin. A rail is eligible when its bit in
 keeps a current rail and a count of stripes sent to it. It sends the next stripe to the
 current rail while that rail is eligible and its count is below its weight; otherwise it
 moves to the next eligible rail in the order 0, 1, 2, 3, 0, and restarts the count. Weights
-are 1 to 15; the choice continues across messages. Commands of one rail leave in the order
+are 1 to 15; the choice continues across messages, and the reassignment walk uses and
+advances the same state. A core reset sets the current rail to 0 and its count to 0. Commands of one rail leave in the order
 they were planned. With no eligible rail the planner waits, as it does when the chosen
 rail's command FIFO (32 entries) is full.
 
@@ -273,8 +277,10 @@ and is counted in ``RAIL_DUP_COUNT``. A completion that is not merged is counted
 merged in that cycle; two of them for one stripe count as one new bit and one duplicate,
 the lower rail's taking the bit.
 
-A merged completion with a non-zero status sets the entry's error bit, which gives the
-record status 1. The entry is done when its remaining count reaches zero.
+A merged completion with a non-zero status, a duplicate included, sets the entry's error
+bit, which gives the record status 1. The entry is done when its remaining count reaches
+zero. The bits of stripes at or above the stripe count are set when the entry is
+allocated, so a completion for such a stripe is counted as a duplicate.
 
 A merged completion that sets a new bit also adds its bytes to the progress word of its
 rail and context and stores its sequence there. The first such completion from a rail in a
@@ -282,7 +288,8 @@ use of the context starts the word from zero. After the record, the word holds t
 total for the message until the context's next use sends it a completion.
 
 Done entries are turned into records in order of window entry index, lowest first, one per
-cycle at most, while the record FIFO (64 records) has room. A record leaves at most 8
+cycle at most, while the record FIFO (64 records) has room. An entry that becomes done
+can therefore be passed by an entry of lower index that becomes done after it. A record leaves at most 8
 cycles after the completion that finished its message was taken at the east pins, when no
 other record is ahead of it and the host holds ``host_cpl_ready`` high. Queuing the record
 frees the window entry and the context.
@@ -290,9 +297,11 @@ frees the window entry and the context.
 Fences
 ------
 
-Each rail has a timer. It counts cycles in which the rail has commands outstanding (taken
-by the rail and not yet completed with a new bit) and no completion from the rail is taken;
-a completion taken from the rail clears it. When it reaches ``RAIL_TIMEOUT`` (0 disables the
+Each rail has a timer. It counts cycles in which no completion from the rail is taken
+while the rail has commands outstanding (taken by the rail and not yet completed with a
+new bit) or a command waits at its pins (``rail_cmd_valid`` high, ``rail_cmd_ready`` low);
+a completion taken from the rail clears it, and so does a fence, which also clears the
+outstanding count. When it reaches ``RAIL_TIMEOUT`` (0 disables the
 timer), or when ``status_rail_up`` falls, the rail is fenced:
 
 - ``status_rail_fenced[r]`` rises in the next cycle and stays high until the rail is
@@ -313,9 +322,10 @@ timer), or when ``status_rail_up`` falls, the rail is fenced:
   pending.
 
 All four rails are fenced after a core reset. A fenced rail is released only by a write of
-a one to its bit of ``RAIL_RELEASE``, and the write is carried out only if
-``status_rail_up[r]`` has been low in some cycle since the fence and is high now;
-otherwise it ends with ``reg_error``.
+a one to its bit of ``RAIL_RELEASE``. The write is carried out only if every fenced rail
+with a one has seen ``status_rail_up[r]`` low in some cycle since its fence and sees it high
+now; otherwise it ends with ``reg_error`` and releases nothing. A one for a rail that is not
+fenced is ignored.
 
 Registers
 ---------
@@ -492,7 +502,7 @@ Assumptions about the neighbours
 --------------------------------
 
 - The host does not reuse a context before its record has been delivered.
-- A rail returns each completion before its context has been used three more times; the
-  2-bit generation cannot tell older completions apart.
+- A rail returns each completion, and any repeat of it, before its context has been used
+  three more times; the 2-bit generation cannot tell older completions apart.
 - While ``status_rail_fenced[r]`` is high, rail engine r does not act on commands taken
   before it went down, and ``status_rail_up[r]`` goes low when its engine is reset.
