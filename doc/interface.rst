@@ -215,8 +215,8 @@ length [95:64], generation [97:96], exponent [102:98], stripes [108:103], descri
 [109], zero above.
 
 Stripe table row (512 bits, internal, four 128-bit segments; segment k holds stripes 8k to
-8k+7): stripe 8k+j occupies bits [4j+3:4j] of segment k as rail [1:0], issued [2] and
-reissued [3]; bits [127:96] of every segment hold the message's exponent [100:96] and last
+8k+7): stripe 8k+j occupies bits [12j+11:12j] of segment k as rail [1:0], issued [2],
+reissued [3] and zero above; bits [127:96] of every segment hold the message's exponent [100:96] and last
 stripe bytes_minus_one [126:101]. The planner writes all four segments for every message,
 with zero fields for stripes at or above the stripe count, so a walk never sees a stripe
 of an earlier use of the context.
