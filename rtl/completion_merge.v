@@ -84,10 +84,8 @@ module completion_merge #(
       alloc_bitmap[i] = (i >= alloc_count);
   end
 
-  // RECORD PICK
-  wire [W-1:0] pick_onehot;
-
   // WINDOW ENTRIES
+  wire [W-1:0]   pick_onehot;
   wire [4*W-1:0] match_flat;
   wire [4*W-1:0] fresh_flat;
   wire [4*W-1:0] first_flat;
@@ -119,7 +117,7 @@ module completion_merge #(
 
       always @(posedge entry_clock) begin
         context_number <= alloc_context;
-        generation <= alloc_generation;
+        generation     <= alloc_generation;
       end
 
       // compare against the four rails
@@ -213,7 +211,7 @@ module completion_merge #(
     merged_first <= first_any;
   end
 
-  // Done entries leave lowest index first.
+  // RECORD PICK (lowest done entry)
   wire [W-1:0] ready_vector = entry_valid & entry_done;
   reg  [W-1:0] ready_below;
 

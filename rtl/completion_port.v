@@ -15,8 +15,8 @@ module completion_port (
 );
 
   // PIN CAPTURE
-  // No reset or enable here: the pins go straight into the flops because the
-  // completion inputs leave only about 420 ps inside the block.
+  // The pins go straight into these flops, without reset or enable, because
+  // the completion inputs leave only about 420 ps inside the block.
   reg        capture_valid;
   reg [63:0] capture_data;
   reg        capture_ready;   // ready as it was driven in the capture cycle

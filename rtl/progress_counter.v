@@ -77,8 +77,9 @@ module progress_counter (
   reg [26:0]  p2_bytes;
   reg [19:0]  p2_sequence;
   reg [63:0]  p2_stored;
-  reg         p2_forward1;
-  reg         p2_forward2;
+  reg         p2_from_w1;
+  reg         p2_from_w2;
+  reg         p2_from_macro;
 
   reg         w1_valid;
   reg [7:0]   w1_context;
@@ -96,23 +97,33 @@ module progress_counter (
   end
 
   // A word written in the last two cycles is not in the macro yet when this read was made.
+  wire forward1 = p2_write & (p2_context == p1_context);
+  wire forward2 = w1_valid & (w1_context == p1_context);
+
   always @(posedge clk) begin
-    p2_first    <= merged_first;
-    p2_context  <= p1_context;
-    p2_bytes    <= p1_bytes;
-    p2_sequence <= p1_sequence;
-    p2_stored   <= p1_context[7] ? bank1_data : bank0_data;
-    p2_forward1 <= p2_write & (p2_context == p1_context);
-    p2_forward2 <= w1_valid & (w1_context == p1_context);
+    p2_first      <= merged_first;
+    p2_context    <= p1_context;
+    p2_bytes      <= p1_bytes;
+    p2_sequence   <= p1_sequence;
+    p2_stored     <= p1_context[7] ? bank1_data : bank0_data;
+    p2_from_w1    <= forward1;
+    p2_from_w2    <= ~forward1 & forward2;
+    p2_from_macro <= ~forward1 & ~forward2;
   end
 
   // ADD
-  wire [63:0] current_word = p2_forward1 ? w1_word
-                           : p2_forward2 ? w2_word
-                           : p2_stored;
-  wire [39:0] base_bytes   = p2_first ? 40'd0 : current_word[39:0];
-  wire [39:0] total_bytes  = base_bytes + {13'd0, p2_bytes};
-  wire [63:0] write_word   = {4'd0, p2_sequence, total_bytes};
+  // Each source has its own adder, so the forwarding select comes after the carry chain.
+  wire [39:0] sum_w1      = w1_word[39:0] + {13'd0, p2_bytes};
+  wire [39:0] sum_w2      = w2_word[39:0] + {13'd0, p2_bytes};
+  wire [39:0] sum_macro   = p2_stored[39:0] + {13'd0, p2_bytes};
+  wire [39:0] sum_forward = ({40{p2_from_w1}} & sum_w1)
+                          | ({40{p2_from_w2}} & sum_w2)
+                          | ({40{p2_from_macro}} & sum_macro);
+  wire [39:0] total_bytes = p2_first ? {13'd0, p2_bytes} : sum_forward;
+  wire [63:0] write_word  = {4'd0, p2_sequence, total_bytes};
+  wire [63:0] current_word = ({64{p2_from_w1}} & w1_word)
+                           | ({64{p2_from_w2}} & w2_word)
+                           | ({64{p2_from_macro}} & p2_stored);
 
   always @(posedge clk) begin
     if (rst)

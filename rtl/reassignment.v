@@ -102,6 +102,7 @@ module reassignment #(
   localparam PHASE_READ  = 2'd0;
   localparam PHASE_DATA  = 2'd1;
   localparam PHASE_ISSUE = 2'd2;
+  localparam PHASE_FIND  = 2'd3;
 
   reg       walk_pending;
   reg [1:0] phase;
@@ -111,14 +112,15 @@ module reassignment #(
 
   assign walk_busy = walk_pending | walk_active;
 
-  // FIND AND READ
+  // FIND
+  // The next entry is found while the current one is read, so the row read
+  // leaves from a flop. An entry found earlier that has since finished only
+  // brings a full bitmap and reissues nothing.
   wire [W-1:0] find_vector = visit & entry_valid & ~entry_done;
   reg  [W-1:0] find_below;
   wire [W-1:0] find_onehot = find_vector & ~find_below;
   wire         find_any    = |find_vector;
   reg  [7:0]   find_context;
-  reg  [1:0]   find_generation;
-  reg  [31:0]  find_bitmap;
 
   always @* begin
     find_below[0] = 1'b0;
@@ -127,17 +129,38 @@ module reassignment #(
   end
 
   always @* begin
-    find_context    = 8'd0;
-    find_generation = 2'd0;
-    find_bitmap     = 32'd0;
-    for (i = 0; i < W; i = i + 1) begin
-      find_context    = find_context | ({8{find_onehot[i]}} & entry_context[8*i +: 8]);
-      find_generation = find_generation | ({2{find_onehot[i]}} & entry_generation[2*i +: 2]);
-      find_bitmap     = find_bitmap | ({32{find_onehot[i]}} & entry_bitmap[32*i +: 32]);
+    find_context = 8'd0;
+    for (i = 0; i < W; i = i + 1)
+      find_context = find_context | ({8{find_onehot[i]}} & entry_context[8*i +: 8]);
+  end
+
+  reg         target_valid;
+  reg [W-1:0] target_onehot;
+  reg [7:0]   target_context;
+
+  wire finding = walk_active & ((phase == PHASE_FIND) | ((phase == PHASE_READ) & target_valid));
+  wire reading = walk_active & (phase == PHASE_READ) & target_valid;
+
+  always @(posedge clk) begin
+    if (finding) begin
+      target_valid   <= find_any;
+      target_onehot  <= find_onehot;
+      target_context <= find_context;
     end
   end
 
-  wire reading = walk_active & (phase == PHASE_READ) & find_any;
+  // READ
+  reg [1:0]  target_generation;
+  reg [31:0] target_bitmap;
+
+  always @* begin
+    target_generation = 2'd0;
+    target_bitmap     = 32'd0;
+    for (i = 0; i < W; i = i + 1) begin
+      target_generation = target_generation | ({2{target_onehot[i]}} & entry_generation[2*i +: 2]);
+      target_bitmap     = target_bitmap | ({32{target_onehot[i]}} & entry_bitmap[32*i +: 32]);
+    end
+  end
 
   reg [7:0]  walk_context;
   reg [1:0]  walk_generation;
@@ -145,9 +168,9 @@ module reassignment #(
 
   always @(posedge clk) begin
     if (reading) begin
-      walk_context    <= find_context;
-      walk_generation <= find_generation;
-      walk_bitmap     <= find_bitmap;
+      walk_context    <= target_context;
+      walk_generation <= target_generation;
+      walk_bitmap     <= target_bitmap;
     end
   end
 
@@ -224,11 +247,14 @@ module reassignment #(
 
       if (walk_start) begin
         walk_active <= 1'b1;
-        phase       <= PHASE_READ;
+        phase       <= PHASE_FIND;
       end else if (walk_active) begin
         case (phase)
+          PHASE_FIND: begin
+            phase <= PHASE_READ;
+          end
           PHASE_READ: begin
-            if (find_any)
+            if (target_valid)
               phase <= PHASE_DATA;
             else
               walk_active <= 1'b0;
@@ -256,7 +282,7 @@ module reassignment #(
                   & ~(waiting_valid[1] & (waiting_entry[13:7] == i[6:0]))
                   & ~(waiting_valid[2] & (waiting_entry[20:14] == i[6:0]))
                   & ~(waiting_valid[3] & (waiting_entry[27:21] == i[6:0]));
-    end else if (reading) begin
+    end else if (finding) begin
       visit <= visit & ~find_onehot;
     end
   end
@@ -303,6 +329,6 @@ module reassignment #(
 
   assign table_read    = reading;
   assign table_write   = fire & last_command;
-  assign table_address = reading ? find_context : walk_context;
+  assign table_address = reading ? target_context : walk_context;
 
 endmodule
