@@ -73,7 +73,6 @@ package rendezvous_tb_pkg;
     int         serial;
     bit [7:0]   context_id;
     bit [1:0]   generation;
-    bit         generation_loose;   // descriptor error: the use may or may not advance the generation
     bit [31:0]  length;
     bit [63:0]  host_tag;
     bit         descriptor_error;
@@ -127,6 +126,7 @@ package rendezvous_tb_pkg;
   int            segment_id = 0;
   int            segment_base = 0;
   bit            segment_strict = 0;
+  bit            segment_from_reset = 0;     // the planner state is rail 0, count 0
   bit [3:0]      segment_eligible = 4'hF;
   rail_setting_t segment_settings[$];
   int            assigned_rail[int];
@@ -189,9 +189,11 @@ package rendezvous_tb_pkg;
   longint    descriptors_taken = 0;
   int        register_accesses = 0;
   int        reissue_count = 0;
+  int        reissue_by_rail[4] = '{0, 0, 0, 0};
   longint    last_reissue_cycle = -1;
   longint    last_command_cycle[4] = '{-1, -1, -1, -1};
   bit        in_core_reset = 0;
+  bit        powered_up = 0;                // the first core reset has acted
   bit        check_record_latency = 0;
   int        max_record_latency = 0;
   bit [3:0]  bubble_allowed = 4'h0;       // a PROGRESS_BYTES_LO read is under way on that rail
@@ -301,7 +303,6 @@ package rendezvous_tb_pkg;
     m.descriptor_error = (opcode != 8'h01) || (longint'(length) > MAX_LENGTH) || (d[255:112] != '0);
     if (m.descriptor_error) begin
       m.generation = 2'(context_generation[c]);
-      m.generation_loose = 1;
       m.exponent = 0;
       m.stripes = 0;
     end else begin
@@ -338,13 +339,13 @@ package rendezvous_tb_pkg;
   endfunction
 
   // STRIPE SIZE WRITES
-  // A descriptor taken shortly before the write may still compute its exponent after it, so
-  // recent messages that have sent no command yet get the new size as a second option.
+  // A descriptor waiting in the intake may compute its exponent after the write, so every
+  // message that has sent no command yet gets the new size as a second option.
   function automatic void stripe_size_write_started(int size);
     cfg_stripe_size_next = size;
     foreach (active[c]) begin
       message m = active[c];
-      if (!m.descriptor_error && m.issued == 0 && m.accept_cycle >= cycle - 16 && m.size_options.size() == 1) begin
+      if (!m.descriptor_error && m.issued == 0 && m.size_options.size() == 1) begin
         m.size_options.push_back(size);
         if (stripe_exponent(m.length, size) != stripe_exponent(m.length, m.size_options[0])) begin
           m.exponent = -1;
@@ -415,6 +416,7 @@ package rendezvous_tb_pkg;
       if (fence_epoch[previous] == m.epoch_of[s] && !fenced_seen[previous])
         report_error({id, " reissue"}, $sformatf("rail %0d of its first issue fenced", previous), "rail not fenced");
       reissue_count++;
+      reissue_by_rail[r]++;
       last_reissue_cycle = cycle;
     end
     m.issued[s] = 1;
@@ -443,12 +445,7 @@ package rendezvous_tb_pkg;
       return;
     end
     m = active[c];
-    if (s >= m.stripes) begin
-      report_error($sformatf("rail %0d completion context %0d stripe %0d", r, c, s), "a test that avoids this case",
-                   "a stripe index beyond the message");
-      return;
-    end
-    if (m.done_bits[s]) begin
+    if (s >= m.stripes || m.done_bits[s]) begin
       if (m.complete())
         exp_either[r]++;
       else begin
@@ -493,11 +490,7 @@ package rendezvous_tb_pkg;
       report_error({id, " host tag"}, $sformatf("%h", m.host_tag), $sformatf("%h", d[63:0]));
     if (d[95:64] != m.length)
       report_error({id, " length"}, $sformatf("%0d", m.length), $sformatf("%0d", d[95:64]));
-    if (m.generation_loose) begin
-      if (g != m.generation && g != 2'(m.generation + 1))
-        report_error({id, " generation"}, $sformatf("%0d or %0d", m.generation, 2'(m.generation + 1)), $sformatf("%0d", g));
-      context_generation[c] = g;
-    end else if (g != m.generation)
+    if (g != m.generation)
       report_error({id, " generation"}, $sformatf("%0d", m.generation), $sformatf("%0d", g));
     if (m.exponent < 0)
       void'(fix_exponent(m, e, "record"));
@@ -594,6 +587,22 @@ package rendezvous_tb_pkg;
     return total_planned - segment_base;
   endfunction
 
+  // Planner state after the stripes of this stretch, starting from rail 0 and count 0.
+  function automatic void planner_state(output int current, output int count);
+    int bad;
+    int setting = 0;
+    current = 0;
+    count = 0;
+    for (int k = segment_base; k < total_planned; k++) begin
+      int new_count;
+      while (setting + 1 < segment_settings.size() && k >= segment_settings[setting + 1].high)
+        setting++;
+      current = next_rail(current, count, segment_eligible & segment_settings[setting].enable,
+                          segment_settings[setting].weight, new_count);
+      count = new_count;
+    end
+  endfunction
+
   function automatic void check_rail_order();
     int best = -1;
     int best_bad = -1;
@@ -607,8 +616,8 @@ package rendezvous_tb_pkg;
         report_error($sformatf("stripe %0d of the plan", k), "a command at the rail pins", "none");
         return;
       end
-    for (int r = 0; r < 4 && best < stripes; r++)
-      for (int c = 0; c < 16 && best < stripes; c++) begin
+    for (int r = 0; r < (segment_from_reset ? 1 : 4) && best < stripes; r++)
+      for (int c = 0; c < (segment_from_reset ? 1 : 16) && best < stripes; c++) begin
         int bad;
         int good = replay_order(r, c, bad);
         if (good > best) begin
@@ -624,9 +633,10 @@ package rendezvous_tb_pkg;
       note($sformatf("rail order checked over %0d stripes", stripes));
   endfunction
 
-  function automatic void start_segment(bit strict, bit [3:0] eligible);
+  function automatic void start_segment(bit strict, bit [3:0] eligible, bit from_reset = 0);
     rail_setting_t s;
     segment_id++;
+    segment_from_reset = from_reset;
     segment_base = total_planned;
     segment_strict = strict;
     segment_eligible = eligible;

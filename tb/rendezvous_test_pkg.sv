@@ -213,6 +213,7 @@ package rendezvous_test_pkg;
     task release_rails(bit [3:0] mask, bit accepted);
       bit error;
       int waited = 0;
+      bit [3:0] fenced_before = pins.status_rail_fenced & mask;
       write_register(RAIL_RELEASE_ADDR, {28'h0, mask}, accepted ? 0 : 1, error);
       if (!error) begin
         while ((pins.status_rail_fenced & mask) != 0 && waited < 16) begin
@@ -224,7 +225,7 @@ package rendezvous_test_pkg;
           report_error($sformatf("status_rail_fenced after RAIL_RELEASE %h", mask), "low", $sformatf("%h", pins.status_rail_fenced));
       end else begin
         cycles(4);
-        if ((pins.status_rail_fenced & mask) != mask)
+        if ((pins.status_rail_fenced & mask) != fenced_before)
           report_error($sformatf("status_rail_fenced after a refused RAIL_RELEASE %h", mask), "still high",
                        $sformatf("%h", pins.status_rail_fenced));
       end
@@ -364,7 +365,7 @@ package rendezvous_test_pkg;
         check_reset_values();
       check_register(RAIL_RELEASE_ADDR, 32'hFF);
       release_rails(4'hF, 1);
-      start_segment(1, 4'hF);
+      start_segment(1, 4'hF, 1);
     endtask
 
     // END OF EVERY RUN
@@ -733,6 +734,25 @@ package rendezvous_test_pkg;
       end
       send(104, 4 * 4096);
       drain();
+      for (int c = 105; c < 108; c++) begin
+        rail_completion_t extra;
+        hold_and_send(4'hF, c, 4 * 4096, 4);
+        extra = rail_queue[1][0];
+        if (c == 105)
+          extra.stripe = 5'd6;
+        else if (c == 106) begin
+          extra.stripe = 5'd31;
+          extra.status = 2'd2;
+        end else
+          extra.status = 2'd1;
+        rail_queue[2].push_front(extra);
+        rail_hold = 4'hD;
+        cycles(4);
+        rail_hold = 4'h9;
+        cycles(4);
+        rail_hold = 4'h0;
+        drain();
+      end
       check_counters();
       read_register(ENGINE_STATUS_ADDR, value);
       if (value[21:8] != 0)
@@ -1083,6 +1103,7 @@ package rendezvous_test_pkg;
       cycles(50);
       check_register(RAIL_RELEASE_ADDR, 32'h02);
       release_rails(4'h2, 0);
+      release_rails(4'h3, 0);
       reset_rail(1);
       check_register(RAIL_RELEASE_ADDR, 32'h22);
       release_rails(4'h2, 1);
@@ -1163,7 +1184,11 @@ package rendezvous_test_pkg;
       rail_hold[2] = 0;
       cycles(100);
       reset_rail(1);
+      check_register(RAIL_RELEASE_ADDR, 32'h26);
+      release_rails(4'h6, 0);
       reset_rail(2);
+      check_register(RAIL_RELEASE_ADDR, 32'h66);
+      release_rails(4'hF, 1);
       release_rails(4'h6, 1);
 
       // A failing completion status gives record status 1
@@ -1191,6 +1216,9 @@ package rendezvous_test_pkg;
 
     // RUN: WALK
     task run_walk();
+      int     current;
+      int     count;
+      int     expected_spread[4] = '{0, 0, 0, 0};
       int     depth;
       int     bound;
       longint fence_at;
@@ -1212,7 +1240,16 @@ package rendezvous_test_pkg;
       for (waited = 0; waited < 500 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
                                         rail_taken_commands[3] < 4 * depth; waited++)
         @(posedge pins.clk);
+      check_rail_order();
+      planner_state(current, count);
+      for (int i = 0; i < depth; i++) begin
+        int new_count;
+        current = next_rail(current, count, 4'hD & cfg_enable, cfg_weight, new_count);
+        count = new_count;
+        expected_spread[current]++;
+      end
       reissue_count = 0;
+      reissue_by_rail = '{0, 0, 0, 0};
       start_segment(0, 4'hF);
       rail_up[1] = 0;
       rail_queue[1].delete();
@@ -1227,6 +1264,9 @@ package rendezvous_test_pkg;
                      depth, reissue_count, pause, bound));
       if (reissue_count != depth)
         report_error("stripes reissued by the walk", $sformatf("%0d", depth), $sformatf("%0d", reissue_count));
+      if (reissue_by_rail != expected_spread)
+        report_error("reissues per rail, the walk continuing the planner's round robin",
+                     $sformatf("%p", expected_spread), $sformatf("%p", reissue_by_rail));
       if (pause > bound)
         report_error("walk time with a full window", $sformatf("at most %0d cycles (two per entry, one per command)", bound),
                      $sformatf("%0d cycles", pause));
