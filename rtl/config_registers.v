@@ -90,7 +90,8 @@ module config_registers (
   wire       stripe_legal = cmd_wdata[4:0] >= 5'd6 && cmd_wdata[4:0] <= 5'd26;
   wire       weight_legal = (|cmd_wdata[3:0]) && (|cmd_wdata[7:4]) && (|cmd_wdata[11:8]) && (|cmd_wdata[15:12]);
   wire [3:0] release_ready = rail_fenced & rail_down_seen & rail_up;
-  wire       release_legal = (cmd_wdata[3:0] & ~release_ready) == 4'b0;
+  wire [3:0] release_fenced = cmd_wdata[3:0] & rail_fenced;
+  wire       release_legal = (release_fenced & ~release_ready) == 4'b0;
 
   wire illegal_value = (hit_stripe_size && !stripe_legal)
                     || (hit_rail_weight && !weight_legal)
@@ -181,7 +182,7 @@ module config_registers (
     if (rst)
       rail_release <= 4'b0;
     else
-      rail_release <= {4{write_accepted && hit_rail_release}} & cmd_wdata[3:0];
+      rail_release <= {4{write_accepted && hit_rail_release}} & release_fenced;
   end
 
   // EVENT COUNTERS
