@@ -15,6 +15,7 @@ module reassignment #(
   input  wire [3:0]                  cpl_taken,
   input  wire [3:0]                  merged_new,
   input  wire [3:0]                  cmd_taken,
+  input  wire [3:0]                  cmd_waiting,       // valid high and ready low at the pins
 
   // walk
   output wire                        walk_busy,
@@ -89,10 +90,16 @@ module reassignment #(
           outstanding[r] <= outstanding[r] - 12'd1;
       end
 
+      reg waiting;
+
+      always @(posedge clk) begin
+        waiting <= cmd_waiting[r];
+      end
+
       always @(posedge clk) begin
         if (rst | rail_fenced[r] | cpl_taken[r])
           timer[r] <= 24'd0;
-        else if (outstanding[r] != 12'd0)
+        else if ((outstanding[r] != 12'd0) | waiting)
           timer[r] <= timer[r] + 24'd1;
       end
     end

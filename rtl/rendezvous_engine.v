@@ -547,6 +547,7 @@ module rendezvous_engine #(
     .cpl_taken        (cpl_taken),
     .merged_new       (merged_new),
     .cmd_taken        (cmd_taken),
+    .cmd_waiting      (rail_cmd_valid & ~rail_cmd_ready),
     .walk_busy        (walk_busy),
     .walk_active      (walk_active),
     .planner_idle     (planner_idle),
