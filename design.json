@@ -52,9 +52,11 @@
     "top": "rendezvous_engine_tb",
     "files": [
       "tb/rendezvous_tb_pkg.sv",
+      "tb/rendezvous_pins.sv",
+      "tb/rendezvous_test_pkg.sv",
       "tb/host_model.sv",
       "tb/rail_model.sv",
-      "tb/register_driver.sv",
+      "tb/register_monitor.sv",
       "tb/rendezvous_monitor.sv",
       "tb/rendezvous_engine_tb.sv"
     ],
@@ -65,7 +67,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=progress",
+      "+test=window",
+      "+test=descriptors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=fences",
+      "+test=walk",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 // Active window that folds the four rails' completions into per-message stripe bitmaps.
 module completion_merge #(
-  parameter WINDOW_DEPTH = 64
+  parameter WINDOW_DEPTH = 48
 ) (
   input  wire                        clk,
   input  wire                        rst,

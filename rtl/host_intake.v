@@ -1,6 +1,6 @@
 // Descriptor intake: field checks, busy contexts, generations and the stripe plan of each message.
 module host_intake #(
-  parameter WINDOW_DEPTH = 64
+  parameter WINDOW_DEPTH = 48
 ) (
   input  wire         clk,
   input  wire         rst,

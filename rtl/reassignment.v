@@ -1,6 +1,6 @@
 // Rail timeouts and fences, and the window walk that reissues a fenced rail's stripes.
 module reassignment #(
-  parameter WINDOW_DEPTH = 64
+  parameter WINDOW_DEPTH = 48
 ) (
   input  wire                        clk,
   input  wire                        rst,

@@ -1,6 +1,6 @@
 // Rendezvous striping engine between the host queue engine and four rail engines.
 module rendezvous_engine #(
-  parameter WINDOW_DEPTH = 64
+  parameter WINDOW_DEPTH = 48
 ) (
   input  wire         clk,
   input  wire         reg_clk,
