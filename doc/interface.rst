@@ -230,10 +230,11 @@ Progress word (64 bits, one per rail and context): acknowledged bytes [39:0], la
 Stripe planning
 ---------------
 
-A descriptor is taken at a transfer on the descriptor link. ``host_desc_ready`` is high only
-when the intake register is free and a window entry is free, and is low during a core
-reset, during the cycles that the intake needs after each descriptor (see the plan), and
-while a reassignment walk holds the planner.
+A descriptor is taken at a transfer on the descriptor link. ``host_desc_ready`` is high
+while the intake has room (a pin register and one spare slot) and the window entries
+already promised, descriptors still in the intake included, are fewer than W. It is low
+during a core reset and while a reassignment walk holds the planner. The intake needs no
+gap between descriptors.
 
 The intake checks the descriptor:
 
@@ -292,7 +293,8 @@ cycle at most, while the record FIFO (64 records) has room. An entry that become
 can therefore be passed by an entry of lower index that becomes done after it. A record leaves at most 8
 cycles after the completion that finished its message was taken at the east pins, when no
 other record is ahead of it and the host holds ``host_cpl_ready`` high. Queuing the record
-frees the window entry and the context.
+frees the window entry, which can be allocated again one cycle later. The context is
+free from the cycle in which its row is read for the record.
 
 Fences
 ------
@@ -304,15 +306,19 @@ a completion taken from the rail clears it, and so does a fence, which also clea
 outstanding count. When it reaches ``RAIL_TIMEOUT`` (0 disables the
 timer), or when ``status_rail_up`` falls, the rail is fenced:
 
-- ``status_rail_fenced[r]`` rises in the next cycle and stays high until the rail is
-  released.
+- ``status_rail_fenced[r]`` rises one cycle after the timer reaches ``RAIL_TIMEOUT``, or
+  two edges after ``status_rail_up[r]`` falls, and stays high until the rail is released.
+  The timer is compared as greater or equal, so a lower ``RAIL_TIMEOUT`` can fence at once.
 - The rail's command FIFO is emptied and every command planned for the rail from then on
   is discarded. A command already in the rail's output register stays on the pins with
   ``rail_cmd_valid`` high until the rail takes it or ``status_rail_up[r]`` is low, and is
-  then removed.
+  then removed. A ``status_rail_up[r]`` sampled low empties the rail's FIFO and removes
+  the waiting command at once, so ``rail_cmd_valid[r]`` falls at the second edge after the
+  pin falls.
 - Every completion from the rail is taken and counted as stale.
 - The planner finishes the message that it is planning and then pauses. A reassignment
-  walk reads, for each valid window entry in index order, the stripe table row, and gives
+  walk reads, for each valid window entry that is not done and whose message has been
+  planned, in index order, the stripe table row, and gives
   every issued stripe that is on a fenced rail and whose bit is not set a new rail chosen
   by weight among the eligible rails. It writes the row back and queues the commands.
   One entry costs a read and a write-back cycle plus one cycle per command, and the walk
@@ -378,7 +384,8 @@ to a read-only register and a write of an illegal value. Unlisted bits read as z
      - RO
      -
      - [3:0] ``status_rail_up``, [4] walk in progress or pending, [14:8] window entries
-       in use, [21:16] records queued
+       in use, [21:16] records queued and not yet taken by the host, the output register
+       included, saturating at 63
    * - 0x0020
      - ``DESC_DROP_COUNT``
      - RW
@@ -478,8 +485,10 @@ Where requests meet
        write
    * - progress macro read port of rail r
      - completion read-modify-write, ``PROGRESS_BYTES_LO`` read
-     - the completion first; a register read waiting for 8 cycles makes the completion
-       port drop ``rail_cpl_ready[r]`` for one cycle and takes the free slot. The value
+     - the completion first; a register read that has waited 8 cycles takes the slot,
+       and ``rail_cpl_ready[r]`` is low in the next cycle while the completion port holds
+       the beat in its skid register. A register read waits at most 9 cycles and returns
+       the stored or forwarded word. The value
        being written is forwarded to a read of the same context in the next two cycles.
    * - window entry
      - allocation, completion merge, record queuing
