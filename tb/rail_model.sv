@@ -38,6 +38,7 @@ module rail_model
       status_for_stripe.delete(key);
     end
     item.due = cycle + longint'($urandom_range(rail_latency_max[rail], rail_latency_min[rail]));
+    item.repeat_of = 0;
     return item;
   endfunction
 
@@ -53,8 +54,13 @@ module rail_model
 
     // COMPLETIONS
     next_offer = offer_valid;
-    if (offer_valid && cpl_ready)
+    if (offer_valid && cpl_ready) begin
       next_offer = 0;
+      if (rail_repeat[rail] && !offer.repeat_of) begin
+        offer.repeat_of = 1;
+        rail_queue[rail].push_front(offer);
+      end
+    end
     if (!next_offer && !rail_hold[rail] && rail_up[rail] && rail_queue[rail].size() > 0 &&
         rail_queue[rail][0].due <= cycle) begin
       offer = rail_queue[rail].pop_front();

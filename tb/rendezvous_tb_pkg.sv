@@ -127,6 +127,8 @@ package rendezvous_tb_pkg;
   int            segment_base = 0;
   bit            segment_strict = 0;
   bit            segment_from_reset = 0;     // the planner state is rail 0, count 0
+  int            segment_start_rail = 0;
+  int            segment_start_count = 0;
   bit [3:0]      segment_eligible = 4'hF;
   rail_setting_t segment_settings[$];
   int            assigned_rail[int];
@@ -141,6 +143,7 @@ package rendezvous_tb_pkg;
     bit [1:0]  status;
     bit [26:0] bytes;
     longint    due;
+    bit        repeat_of;     // a copy sent again by the rail
   } rail_completion_t;
 
   rail_completion_t rail_queue[4][$];
@@ -148,6 +151,7 @@ package rendezvous_tb_pkg;
   int        rail_latency_min[4] = '{8, 8, 8, 8};
   int        rail_latency_max[4] = '{8, 8, 8, 8};
   bit [3:0]  rail_hold = 4'h0;
+  bit [3:0]  rail_repeat = 4'h0;            // send every completion twice
   bit [3:0]  rail_up = 4'h0;
   bit [1:0]  rail_status[4] = '{0, 0, 0, 0};
   bit [1:0]  status_for_stripe[int];       // by context * 32 + stripe, used once
@@ -587,12 +591,12 @@ package rendezvous_tb_pkg;
     return total_planned - segment_base;
   endfunction
 
-  // Planner state after the stripes of this stretch, starting from rail 0 and count 0.
+  // Planner state after the stripes of this stretch, from the start state the order check found.
   function automatic void planner_state(output int current, output int count);
     int bad;
     int setting = 0;
-    current = 0;
-    count = 0;
+    current = segment_start_rail;
+    count = segment_start_count;
     for (int k = segment_base; k < total_planned; k++) begin
       int new_count;
       while (setting + 1 < segment_settings.size() && k >= segment_settings[setting + 1].high)
@@ -623,6 +627,8 @@ package rendezvous_tb_pkg;
         if (good > best) begin
           best = good;
           best_bad = bad;
+          segment_start_rail = r;
+          segment_start_count = c;
         end
       end
     if (best < stripes)

@@ -289,7 +289,8 @@ package rendezvous_test_pkg;
       check_counters();
     endtask
 
-    task check_progress(int context_id, int rail);
+    // bytes_only reads just PROGRESS_BYTES_LO, for sweeps where the words stay below 2^32.
+    task check_progress(int context_id, int rail, bit bytes_only = 0);
       int        key = rail * 256 + context_id;
       bit [31:0] low;
       bit [31:0] high;
@@ -305,9 +306,15 @@ package rendezvous_test_pkg;
       start = cycle;
       read_register(PROGRESS_BYTES_LO_ADDR, low);
       finish = cycle;
-      read_register(PROGRESS_BYTES_HI_ADDR, high);
+      high = 0;
+      sequence_number = 0;
+      if (!bytes_only)
+        read_register(PROGRESS_BYTES_HI_ADDR, high);
+      else
+        cycles(40);
       bubble_allowed[rail] = 0;
-      read_register(PROGRESS_SEQUENCE_ADDR, sequence_number);
+      if (!bytes_only)
+        read_register(PROGRESS_SEQUENCE_ADDR, sequence_number);
       if (bubble_count[rail] > 1)
         report_error($sformatf("rail_cpl_ready[%0d] bubbles for one progress read", rail), "at most one",
                      $sformatf("%0d", bubble_count[rail]));
@@ -326,7 +333,7 @@ package rendezvous_test_pkg;
         last_before = states[i].cycle <= start && (i == states.size() - 1 || states[i + 1].cycle > start);
         during = states[i].cycle > start && states[i].cycle <= finish;
         if ((last_before || during) && states[i].bytes == seen_bytes &&
-            states[i].sequence_number == int'(sequence_number[19:0]))
+            (bytes_only || states[i].sequence_number == int'(sequence_number[19:0])))
           matched = 1;
       end
       if (!matched)
@@ -548,26 +555,28 @@ package rendezvous_test_pkg;
       check_counters();
       clear_counters();
 
-      // Progress read against a continuous completion stream
+      // Progress read against a continuous completion stream on each rail
       set_register(STRIPE_SIZE_ADDR, 6);
-      set_register(RAIL_ENABLE_ADDR, 32'h1);
       start_segment(1, 4'hF);
-      hold_and_send(4'h1, 60, 32 * 64, 32);
-      hold_and_send(4'h1, 61, 32 * 64, 32);
-      hold_and_send(4'h1, 62, 32 * 64, 32);
-      fork
-        check_progress(61, 0);
-        begin
-          reg_cycles(5);
-          rail_hold = 4'h0;
-        end
-      join
-      if (bubble_count[0] != 1)
-        report_error("rail_cpl_ready[0] bubble for a progress read against a continuous stream", "one",
-                     $sformatf("%0d", bubble_count[0]));
-      drain();
-      check_progress(61, 0);
-      check_progress(62, 0);
+      for (int rail = 0; rail < 4; rail++) begin
+        int base = 60 + 3 * rail;
+        set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+        for (int c = base; c < base + 3; c++)
+          hold_and_send(4'h1 << rail, c, 32 * 64 - c, 32);
+        fork
+          check_progress(base + 1, rail);
+          begin
+            reg_cycles(5);
+            rail_hold = 4'h0;
+          end
+        join
+        if (bubble_count[rail] != 1)
+          report_error($sformatf("rail_cpl_ready[%0d] bubble for a progress read against a continuous stream", rail),
+                       "one", $sformatf("%0d", bubble_count[rail]));
+        drain();
+        check_progress(base + 1, rail);
+        check_progress(base + 2, rail);
+      end
       check_rail_order();
       check_counters();
     endtask
@@ -649,6 +658,32 @@ package rendezvous_test_pkg;
       for (int i = 0; i < depth + 4; i++)
         void'(send_new(0));
       drain();
+
+      // Every entry, stripe bit and rail, with each completion sent twice. The same contexts come
+      // back two rounds later into entries just left by other contexts.
+      set_register(STRIPE_SIZE_ADDR, 6);
+      for (int round = 0; round < 4; round++) begin
+        int base = (round % 2) * depth;
+        int commands = 0;
+        for (int r = 0; r < 4; r++)
+          commands += rail_taken_commands[r];
+        rail_hold = 4'hF;
+        for (int i = 0; i < depth; i++)
+          send(base + i, length_for(32, 6));
+        for (int waited = 0; waited < 4000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
+                                             rail_taken_commands[3] < commands + 32 * depth; waited++)
+          cycles(1);
+        rail_repeat = 4'hF;
+        rail_hold = 4'h0;
+        drain();
+        rail_repeat = 4'h0;
+        send(255, 1);
+        drain();
+        if (round == 2)
+          for (int i = 0; i < depth; i++)
+            check_progress(base + i, i % 4, 1);
+      end
+      set_register(STRIPE_SIZE_ADDR, 12);
 
       // Record latency with nothing ahead
       set_latency(5, 5);
@@ -1216,6 +1251,7 @@ package rendezvous_test_pkg;
 
     // RUN: WALK
     task run_walk();
+      int     taken_before;
       int     current;
       int     count;
       int     expected_spread[4] = '{0, 0, 0, 0};
@@ -1277,6 +1313,52 @@ package rendezvous_test_pkg;
       drain();
       cycles(4);
       release_rails(4'h2, 1);
+
+      // Full window of 32-stripe messages: the walk reissues from every segment of each row
+      set_register(STRIPE_SIZE_ADDR, 14);
+      start_segment(1, 4'hF);
+      taken_before = rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] + rail_taken_commands[3];
+      rail_hold = 4'hF;
+      source_min_stripes = 32;
+      source_max_stripes = 32;
+      source_on = 1;
+      wait_window_full(300);
+      source_stop();
+      depth = active.size();
+      for (waited = 0; waited < 3000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
+                                        rail_taken_commands[3] < taken_before + 32 * depth; waited++)
+        cycles(1);
+      check_rail_order();
+      planner_state(current, count);
+      expected_spread = '{0, 0, 0, 0};
+      foreach (active[c])
+        for (int s = 0; s < 32; s++)
+          if (active[c].rail_of[s] == 2) begin
+            int new_count;
+            current = next_rail(current, count, 4'hB & cfg_enable, cfg_weight, new_count);
+            count = new_count;
+            expected_spread[current]++;
+          end
+      reissue_count = 0;
+      reissue_by_rail = '{0, 0, 0, 0};
+      start_segment(0, 4'hF);
+      rail_up[2] = 0;
+      rail_queue[2].delete();
+      wait_fenced(2, 8);
+      for (waited = 0; waited < 4000 && reissue_count < expected_spread[0] + expected_spread[1] + expected_spread[3];
+           waited++)
+        cycles(1);
+      cycles(20);
+      if (reissue_by_rail != expected_spread)
+        report_error("reissues per rail over full rows", $sformatf("%p", expected_spread), $sformatf("%p", reissue_by_rail));
+      rail_up[2] = 1;
+      rail_hold = 4'h0;
+      drain();
+      cycles(4);
+      release_rails(4'h4, 1);
+      set_register(STRIPE_SIZE_ADDR, 12);
+      source_min_stripes = 1;
+      source_max_stripes = 8;
 
       // Stripe size written under traffic, then a rail fenced: reissues keep each message's stripes
       source_min_length = 20000;
