@@ -1,7 +1,22 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+
+# FILLERxp5, a dont-use cell, is the kit's only one-site master. Detailed placement leaves one-site
+# gaps open while any such master is loaded, so the cell LEFs are read from run-time copies without it.
+file mkdir $build/lef
 foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    set name asap7sc7p5t_28_${vt}_1x_220121a.lef
+    set kit [open $platform/lef/$name]
+    set text [read $kit]
+    close $kit
+    if {![regsub {MACRO FILLERxp5_ASAP7_75t_\w+\n.*?END FILLERxp5_ASAP7_75t_\w+\n} $text {} text]} {
+        error "no FILLERxp5 in $name"
+    }
+    set copy [open $build/lef/$name w]
+    puts -nonewline $copy $text
+    close $copy
+    read_lef $build/lef/$name
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
@@ -60,7 +75,6 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set aspect 1.6
 set site_width 0.054
-set row_height 0.27
 
 # Core height and margins are multiples of 2.16 um, which puts rows and the SRAMs' M4 pins on their tracks.
 set core_width [expr {$site_width * round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $site_width)}]
@@ -109,8 +123,8 @@ proc east_of {name} {
     return [expr {double([[[macro $name] getBBox] xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Lower left corner on the site grid across, rounded away from the neighbour on the given side,
-# or abutting it exactly with side "abut", and on the M4 track grid upwards.
+# Lower left corner on the site grid across, rounded towards the given side or kept exact to abut a
+# neighbour, and on the M4 track grid upwards.
 proc put {name x y orientation side} {
     set sites [expr {$x / 0.054}]
     if {$side eq "east"} {

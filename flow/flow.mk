@@ -23,13 +23,14 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
 
 # SYNTHESIS
 # Synthesis reads only the clock period from the SDC, so only that line enters its hash.
@@ -68,13 +69,22 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/pdn.log flow/pdn.tcl
 
 # PLACEMENT
-FLOW_PLACE_INPUTS = $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/place.tcl constraints/func.sdc
+FLOW_PLACE_INPUTS = $(FLOW_BUILD)/pdn.odb flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/place.hash: $(FLOW_PLACE_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_PLACE_INPUTS),)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/place.log flow/place.tcl
+
+# CLOCK TREE
+FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/cts.hash: $(FLOW_CTS_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_CTS_INPUTS),)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/cts.tcl
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb

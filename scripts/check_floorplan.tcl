@@ -210,6 +210,29 @@ if {$intruders > 5} {
     fail "$intruders cells in halos or narrow gaps in all"
 }
 
+# ONE-SITE GAPS
+# The fill list has no one-site cell, so a gap of exactly one site between neighbours in a row stays open.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set by_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set gaps 0
+dict for {y spans} $by_row {
+    set previous ""
+    foreach span [lsort -integer -index 0 $spans] {
+        if {$previous ne "" && [lindex $span 0] - $previous == $site_width} {
+            incr gaps
+        }
+        set previous [lindex $span 1]
+    }
+}
+if {$gaps > 0} {
+    fail "$gaps one-site gaps between placed cells"
+}
+
 # PINS
 proc side_of {bterm} {
     set pins [$bterm getBPins]
@@ -345,13 +368,21 @@ proc clock_port {inst} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-proc through_buffer {net pin} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [[[$iterm getInst] findITerm $pin] getNet]
+# Nets reached from a net through buffers and inverters, which repair may add anywhere on a chain.
+proc buffered {net} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach iterm [[lindex $found $index] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && $output ni $found} {
+                lappend found $output
+            }
         }
     }
-    return $net
+    return $found
 }
 
 set scan_flops [lmap inst [$block getInsts] {
@@ -370,15 +401,22 @@ if {[llength $scan_flops] == 0} {
     set seen 0
     for {set chain 0} {$chain < 8} {incr chain} {
         set want [expr {$chain < 7 ? "clk" : "reg_clk"}]
-        set net [through_buffer [[$block findBTerm "scan_in\[$chain\]"] getNet] Y]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         set last ""
         while {$length <= [llength $scan_flops]} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+            set next {}
+            set reached [buffered $net]
+            foreach reached_net $reached {
+                foreach iterm [$reached_net getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
+                }
             }
-            if {$next eq ""} break
+            if {[llength $next] > 1} {
+                fail "scan chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+                break
+            }
+            if {[llength $next] == 0} break
             incr length
             if {[clock_port $next] ne $want} {
                 fail "scan chain $chain holds [$next getName], which is not clocked by $want"
@@ -389,7 +427,12 @@ if {[llength $scan_flops] == 0} {
         if {$length > [llength $scan_flops]} {
             fail "scan chain $chain loops"
         }
-        set ends [lmap bterm [[through_buffer $net Y] getBTerms] { $bterm getName }]
+        set ends {}
+        foreach reached_net $reached {
+            foreach bterm [$reached_net getBTerms] {
+                lappend ends [$bterm getName]
+            }
+        }
         if {"scan_out\[$chain\]" ni $ends} {
             fail "scan chain $chain does not end on scan_out\[$chain\]"
         }

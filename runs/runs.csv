@@ -1,0 +1,5 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,utilization_pct
+flow-01,2026-12-21,place (constraint check failed),0.1,0.0,,0.10,,,,
+flow-02,2026-12-21,place,0.4,0.0,-11.6,0.10,,9560,65704,54.9
+flow-03,2026-12-22,place (constraint check failed),0.1,0.0,,0.10,,,,
+flow-04,2026-12-22,place,1.7,0.0,-12.4,0.10,,9579,65905,54.9
