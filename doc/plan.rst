@@ -151,20 +151,66 @@ stripe run at one per two cycles. Messages of two stripes or more keep one strip
 cycle. The stripe table needs one write per 8 stripes and never meets the walk, which runs
 only while the planner is paused.
 
-Window depth. W is the number of messages in flight. A message of n stripes occupies its
+Cell count and window depth. The first synthesis (Yosys with the kit's SS Liberty, macros
+as black boxes, per module before flattening) counted the units at the planned W = 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at W = 64
+   * - ``completion_merge`` (3,623 flops, 64 clock gates)
+     - 35,416
+   * - ``host_intake`` (1,570 flops)
+     - 6,169
+   * - ``reassignment``
+     - 5,543
+   * - ``progress_counter`` (x4)
+     - 4 x 1,543
+   * - ``stripe_planner``
+     - 1,706
+   * - ``record_queue``
+     - 1,236
+   * - ``stripe_table``
+     - 1,063
+   * - ``command_queue`` (x4)
+     - 4 x 492
+   * - ``completion_port`` (x4)
+     - 4 x 461
+   * - ``config_registers``, ``register_port``, reset synchronizers
+     - about 1,800
+   * - top-level glue and ``context_store``
+     - 457
+   * - total
+     - 63,487
+
+The window costs about 553 cells per entry: four 10-bit compares, the four-way set of the
+32-bit bitmap, the four bit selects of the duplicate check, the count and 55 flops. The
+other units hardly depend on W. The flow's synthesis and placement at W = 64 gave 65,900
+placed cells, so even the smallest accepted depth stays above the planned 50,000. We set
+W = 48, the nearest in range, which removes about 8,900 cells.
+
+Window occupancy. W is the number of messages in flight. A message of n stripes occupies its
 entry from allocation to record, about n cycles of planning plus the rails' round trip.
-With the planned W = 64, messages of 8 stripes and a round trip of 400 cycles keep
-64 x 8 / (400 + 8) = 1.25 stripes per cycle in flight, above the planner's one.
+With W = 48, messages of 8 stripes and a round trip of 300 cycles keep
+48 x 8 / (300 + 8) = 1.25 stripes per cycle in flight, above the planner's one. In general
+full rate holds while W x n / (round trip + n) is at least 1 for messages of n stripes.
 
 Walk pause. A walk costs a read and a write-back cycle per valid entry plus one cycle per
 reissued command. The worst case, W entries with all 32 stripes on the fenced rail, is
-W x (2 + 32) = 2,176 cycles at W = 64 (2.6 us), when the surviving rails take one command
-per cycle each and their FIFOs never fill.
+W x (2 + 32) cycles plus about 7 cycles to finish the current message and start, 1,639
+cycles at W = 48 (2.0 us), when the surviving rails take their commands at once and their
+FIFOs never fill.
 
-Record latency. From the edge that takes the last completion at the east pins, the merge
-flags the entry done at the next edge, the record queue picks it and reads the context
-row, and the record passes the FIFO and the output register. The count is given by the RTL
-in the record queue and checked by the bench against the limit of 8 cycles.
+Record latency. From the edge that takes the last completion at the east pins there are
+seven stages: the merge flags the entry done, the record queue picks it, reads the context
+row, writes the FIFO, reads the FIFO and loads the output register. The record is at the
+west pins 7 cycles after the completion, or 8 when the completion waited a cycle in the
+skid register for a progress read. The bench measures it against the limit of 8.
+
+Descriptor to command. The first command of a message is at the east pins 9 edges after
+its descriptor was taken: pin register, check, exponent, count and last length, context
+write grant, planner, command register, FIFO and output register.
 
 Port budgets. External delays are shares of the port clock's period, counted from the mean
 clock arrival at the registers. With 30 ps of setup uncertainty, what is left inside the
