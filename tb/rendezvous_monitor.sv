@@ -94,7 +94,6 @@ module rendezvous_monitor
         if (!status_rail_fenced[r] && fenced_seen[r]) begin
           if (!release_allowed[r] && !protocol_off)
             report_error($sformatf("status_rail_fenced[%0d] fall", r), "only after an accepted RAIL_RELEASE write", "fell");
-          unfence_cycle[r] = cycle;
           held[r] = 0;
           outstanding[r] = 0;
           timer[r] = 0;

@@ -70,7 +70,6 @@ package rendezvous_tb_pkg;
 
   // MESSAGES IN FLIGHT
   class message;
-    int         serial;
     bit [7:0]   context_id;
     bit [1:0]   generation;
     bit [31:0]  length;
@@ -105,7 +104,6 @@ package rendezvous_tb_pkg;
   int     context_generation[256];
   bit     context_reserved[256];
   int     freed_contexts[$];
-  int     message_serial = 0;
 
   // CONFIGURATION MIRROR
   int        cfg_stripe_size = RESET_STRIPE_SIZE;
@@ -178,7 +176,6 @@ package rendezvous_tb_pkg;
   bit [3:0]  fenced_seen = 4'hF;
   int        fence_epoch[4] = '{0, 0, 0, 0};
   longint    fence_cycle[4] = '{-1, -1, -1, -1};
-  longint    unfence_cycle[4] = '{-1, -1, -1, -1};
   bit [3:0]  release_allowed = 4'h0;      // a release write is under way
   int        outstanding[4] = '{0, 0, 0, 0};
   int        timer[4] = '{0, 0, 0, 0};
@@ -195,7 +192,6 @@ package rendezvous_tb_pkg;
   int        reissue_count = 0;
   int        reissue_by_rail[4] = '{0, 0, 0, 0};
   longint    last_reissue_cycle = -1;
-  longint    last_command_cycle[4] = '{-1, -1, -1, -1};
   bit        in_core_reset = 0;
   bit        powered_up = 0;                // the first core reset has acted
   bit        check_record_latency = 0;
@@ -297,7 +293,6 @@ package rendezvous_tb_pkg;
       return;
     end
     m = new;
-    m.serial = message_serial++;
     m.context_id = c;
     m.length = length;
     m.host_tag = d[111:48];
@@ -377,7 +372,6 @@ package rendezvous_tb_pkg;
     string     id = $sformatf("rail %0d command context %0d generation %0d stripe %0d", r, c, g, s);
     if (keep_logs)
       command_log[r].push_back(d);
-    last_command_cycle[r] = cycle;
     if (held)
       return;
     if (!active.exists(c)) begin

@@ -14,7 +14,7 @@ package rendezvous_test_pkg;
     endfunction
 
     // DESCRIPTOR SOURCE
-    // Descriptors not yet presented are withdrawn; the one on the pins stays until taken.
+    // Descriptors not yet presented are withdrawn, and the one on the pins stays until taken.
     task source_stop();
       source_on = 0;
       @(posedge pins.clk);
@@ -53,17 +53,6 @@ package rendezvous_test_pkg;
         report_error("drain", "every message completed and its record delivered",
                      $sformatf("%0d queued, contexts in flight:%s", descriptor_queue.size(), left));
       end
-    endtask
-
-    task wait_commands(int rail, int count, int limit = 2000);
-      int waited = 0;
-      while (rail_taken_commands[rail] < count && waited < limit) begin
-        @(posedge pins.clk);
-        waited++;
-      end
-      if (rail_taken_commands[rail] < count)
-        report_error($sformatf("commands taken by rail %0d", rail), $sformatf("%0d", count),
-                     $sformatf("%0d", rail_taken_commands[rail]));
     endtask
 
     task wait_fenced(int rail, int limit);
@@ -870,9 +859,11 @@ package rendezvous_test_pkg;
       // Weights and enables changed under traffic
       set_latency(4, 12);
       set_ready(90);
+      host_valid_pct = 70;
       start_segment(1, 4'hF);
       source_min_stripes = 1;
       source_max_stripes = 8;
+      source_zero_pct = 10;
       source_on = 1;
       cycles(300);
       set_register(RAIL_WEIGHT_ADDR, 32'h1234);
@@ -1250,8 +1241,64 @@ package rendezvous_test_pkg;
     endtask
 
     // RUN: WALK
+    // Fills the window while every rail holds its completions, then fences each rail in turn. Each walk
+    // must reissue exactly the stripes left on the fenced rail, spread as the shared round robin gives.
+    task walk_each_rail(int min_stripes, int max_stripes);
+      int current;
+      int count;
+      int planned = 0;
+      int expected_spread[4];
+      int expected_total;
+      int taken_before = rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
+                         rail_taken_commands[3];
+      start_segment(1, 4'hF);
+      rail_hold = 4'hF;
+      source_min_stripes = min_stripes;
+      source_max_stripes = max_stripes;
+      source_on = 1;
+      wait_window_full(300);
+      source_stop();
+      foreach (active[c])
+        planned += active[c].stripes;
+      for (int waited = 0; waited < 3000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
+                                            rail_taken_commands[3] < taken_before + planned; waited++)
+        cycles(1);
+      check_rail_order();
+      planner_state(current, count);
+
+      for (int rail = 0; rail < 4; rail++) begin
+        bit [3:0] eligible = cfg_enable & ~(4'h1 << rail);
+        expected_spread = '{0, 0, 0, 0};
+        foreach (active[c])
+          for (int s = 0; s < active[c].stripes; s++)
+            if (active[c].rail_of[s] == rail && !active[c].done_bits[s]) begin
+              int new_count;
+              current = next_rail(current, count, eligible, cfg_weight, new_count);
+              count = new_count;
+              expected_spread[current]++;
+            end
+        expected_total = expected_spread[0] + expected_spread[1] + expected_spread[2] + expected_spread[3];
+        reissue_count = 0;
+        reissue_by_rail = '{0, 0, 0, 0};
+        start_segment(0, 4'hF);
+        rail_up[rail] = 0;
+        rail_queue[rail].delete();
+        wait_fenced(rail, 8);
+        for (int waited = 0; waited < 4000 && reissue_count < expected_total; waited++)
+          cycles(1);
+        cycles(20);
+        if (reissue_by_rail != expected_spread)
+          report_error($sformatf("reissues per rail after rail %0d was fenced with a full window", rail),
+                       $sformatf("%p", expected_spread), $sformatf("%p", reissue_by_rail));
+        rail_up[rail] = 1;
+        cycles(4);
+        release_rails(4'h1 << rail, 1);
+      end
+      rail_hold = 4'h0;
+      drain();
+    endtask
+
     task run_walk();
-      int     taken_before;
       int     current;
       int     count;
       int     expected_spread[4] = '{0, 0, 0, 0};
@@ -1314,48 +1361,10 @@ package rendezvous_test_pkg;
       cycles(4);
       release_rails(4'h2, 1);
 
-      // Full window of 32-stripe messages: the walk reissues from every segment of each row
+      // Full windows fenced rail by rail: full rows, then rows with their last stripe in every segment
       set_register(STRIPE_SIZE_ADDR, 14);
-      start_segment(1, 4'hF);
-      taken_before = rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] + rail_taken_commands[3];
-      rail_hold = 4'hF;
-      source_min_stripes = 32;
-      source_max_stripes = 32;
-      source_on = 1;
-      wait_window_full(300);
-      source_stop();
-      depth = active.size();
-      for (waited = 0; waited < 3000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
-                                        rail_taken_commands[3] < taken_before + 32 * depth; waited++)
-        cycles(1);
-      check_rail_order();
-      planner_state(current, count);
-      expected_spread = '{0, 0, 0, 0};
-      foreach (active[c])
-        for (int s = 0; s < 32; s++)
-          if (active[c].rail_of[s] == 2) begin
-            int new_count;
-            current = next_rail(current, count, 4'hB & cfg_enable, cfg_weight, new_count);
-            count = new_count;
-            expected_spread[current]++;
-          end
-      reissue_count = 0;
-      reissue_by_rail = '{0, 0, 0, 0};
-      start_segment(0, 4'hF);
-      rail_up[2] = 0;
-      rail_queue[2].delete();
-      wait_fenced(2, 8);
-      for (waited = 0; waited < 4000 && reissue_count < expected_spread[0] + expected_spread[1] + expected_spread[3];
-           waited++)
-        cycles(1);
-      cycles(20);
-      if (reissue_by_rail != expected_spread)
-        report_error("reissues per rail over full rows", $sformatf("%p", expected_spread), $sformatf("%p", reissue_by_rail));
-      rail_up[2] = 1;
-      rail_hold = 4'h0;
-      drain();
-      cycles(4);
-      release_rails(4'h4, 1);
+      walk_each_rail(32, 32);
+      walk_each_rail(1, 31);
       set_register(STRIPE_SIZE_ADDR, 12);
       source_min_stripes = 1;
       source_max_stripes = 8;
