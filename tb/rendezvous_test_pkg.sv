@@ -1035,7 +1035,7 @@ package rendezvous_test_pkg;
       source_on = 1;
       cycles(200);
 
-      // Reset while a read is pending; a request raised in the reset is answered after it
+      // Reset while a read is pending, with a request raised in the reset answered after it
       raise(0, ENGINE_ID_ADDR, 0);
       reg_cycles(1);
       fork
@@ -1121,7 +1121,7 @@ package rendezvous_test_pkg;
       start_segment(0, 4'hF);
       cycles(300);
 
-      // Timeout fence; release refused until the rail has been reset
+      // Timeout fence, with release refused until the rail has been reset
       rail_hold[1] = 1;
       wait_fenced(1, 600);
       cycles(150);
@@ -1393,7 +1393,7 @@ package rendezvous_test_pkg;
     endtask
 
     // RUN: VECTORS
-    // Reads one hex word per line up to the line of F digits; returns 0 when the file cannot be used.
+    // Reads one hex word per line up to the line of F digits, and returns 0 when the file cannot be used.
     function bit read_vectors(string path, int width, output bit [255:0] words[$]);
       int    file = $fopen(path, "r");
       string line;

@@ -76,8 +76,8 @@ module four_state_reset_tb;
     if (core_edges >= 4 && ^core_controls === 1'bx) begin
       failures = failures + 1;
       if (failures <= 10)
-        $display("ERROR: %0.3f ns: unknown clk-domain control output {host_desc_ready, host_cpl_valid, rail_cmd_valid, rail_cpl_ready, status_rail_fenced} = %b",
-                 $realtime, core_controls);
+        $display("ERROR: %0.3f ns: unknown clk-domain control output %b %b %b %b %b", $realtime, host_desc_ready,
+                 host_cpl_valid, rail_cmd_valid, rail_cpl_ready, status_rail_fenced);
     end
   end
 
@@ -87,7 +87,7 @@ module four_state_reset_tb;
     if (port_edges >= 4 && ^port_controls === 1'bx) begin
       failures = failures + 1;
       if (failures <= 10)
-        $display("ERROR: %0.3f ns: unknown reg_clk-domain control output {reg_ack, reg_error} = %b", $realtime, port_controls);
+        $display("ERROR: %0.3f ns: unknown reg_clk-domain control output %b %b", $realtime, reg_ack, reg_error);
     end
   end
 
