@@ -157,6 +157,15 @@ package rendezvous_tb_pkg;
   bit [3:0]  rail_offering = 4'h0;
   int        rail_taken_commands[4] = '{0, 0, 0, 0};
 
+  function automatic void shuffle_rail_queue(int rail);
+    for (int i = rail_queue[rail].size() - 1; i > 0; i--) begin
+      int j = $urandom_range(i, 0);
+      rail_completion_t item = rail_queue[rail][i];
+      rail_queue[rail][i] = rail_queue[rail][j];
+      rail_queue[rail][j] = item;
+    end
+  endfunction
+
   // HOST MODEL
   bit [255:0] descriptor_queue[$];
   int         host_ready_pct = 100;

@@ -65,6 +65,13 @@ package rendezvous_test_pkg;
         report_error($sformatf("status_rail_fenced[%0d]", rail), $sformatf("high within %0d cycles", limit), "low");
     endtask
 
+    function bit all_issued();
+      foreach (active[c])
+        if (active[c].stripes > 0 && active[c].issued != 32'(((64'h1 << active[c].stripes) - 1)))
+          return 0;
+      return 1;
+    endfunction
+
     task wait_window_full(int quiet_cycles, int limit = 5000);
       longint taken = descriptors_taken;
       int still = 0;
@@ -648,8 +655,9 @@ package rendezvous_test_pkg;
         void'(send_new(0));
       drain();
 
-      // Every entry, stripe bit and rail, with each completion sent twice. The same contexts come
-      // back two rounds later into entries just left by other contexts.
+      // Every entry, stripe bit and rail, with each completion sent twice in shuffled order and every
+      // completion of one rail failing. The same contexts come back two rounds later into entries just
+      // left by other contexts.
       set_register(STRIPE_SIZE_ADDR, 6);
       for (int round = 0; round < 4; round++) begin
         int base = (round % 2) * depth;
@@ -657,11 +665,15 @@ package rendezvous_test_pkg;
         for (int r = 0; r < 4; r++)
           commands += rail_taken_commands[r];
         rail_hold = 4'hF;
+        rail_status[round] = 2'(1 + round % 3);
         for (int i = 0; i < depth; i++)
           send(base + i, length_for(32, 6));
         for (int waited = 0; waited < 4000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
                                              rail_taken_commands[3] < commands + 32 * depth; waited++)
           cycles(1);
+        rail_status[round] = 2'd0;
+        for (int r = 0; r < 4; r++)
+          shuffle_rail_queue(r);
         rail_repeat = 4'hF;
         rail_hold = 4'h0;
         drain();
@@ -1006,6 +1018,12 @@ package rendezvous_test_pkg;
       recover_rails();
       drain();
       check_counters();
+
+      // Progress words on every rail after the reset
+      send(9, 4 * 4096 - 5);
+      drain();
+      for (int r = 0; r < 4; r++)
+        check_progress(9, r);
     endtask
 
     // RUN: PORT RESET
@@ -1262,6 +1280,16 @@ package rendezvous_test_pkg;
         planned += active[c].stripes;
       for (int waited = 0; waited < 3000 && rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] +
                                             rail_taken_commands[3] < taken_before + planned; waited++)
+        cycles(1);
+
+      // About a third of the stripes complete, in shuffled order, so the walks see partly set bitmaps
+      for (int r = 0; r < 4; r++)
+        shuffle_rail_queue(r);
+      rail_hold = 4'h0;
+      cycles(planned / 12);
+      rail_hold = 4'hF;
+      cycles(40);
+      for (int waited = 0; waited < 3000 && !all_issued(); waited++)
         cycles(1);
       check_rail_order();
       planner_state(current, count);
