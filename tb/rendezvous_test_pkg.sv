@@ -549,6 +549,22 @@ package rendezvous_test_pkg;
       rail_queue[3].push_back(copy);
       drain();
       check_counters();
+
+      // Every counter non-zero before the clearing writes: a duplicate and a stale completion on
+      // each rail, and a dropped descriptor
+      hold_and_send(4'hF, 54, 8 * 4096, 8);
+      send(54, 100);
+      for (int waited = 0; waited < 200 && descriptor_queue.size() > 0; waited++)
+        cycles(1);
+      for (int r = 0; r < 4; r++) begin
+        copy = rail_queue[r][0];
+        rail_queue[r].insert(1, copy);
+        copy.context_id = 8'd201;
+        rail_queue[r].push_front(copy);
+      end
+      rail_hold = 4'h0;
+      drain();
+      check_counters();
       clear_counters();
 
       // Progress read against a continuous completion stream on each rail
@@ -657,10 +673,10 @@ package rendezvous_test_pkg;
 
       // Every entry, stripe bit and rail, with each completion sent twice in shuffled order and every
       // completion of one rail failing. The same contexts come back two rounds later into entries just
-      // left by other contexts.
+      // left by other contexts, and those of rounds 0 and 2 sit in the second progress bank.
       set_register(STRIPE_SIZE_ADDR, 6);
       for (int round = 0; round < 4; round++) begin
-        int base = (round % 2) * depth;
+        int base = (round % 2) ? 0 : 128;
         int commands = 0;
         for (int r = 0; r < 4; r++)
           commands += rail_taken_commands[r];
@@ -1244,6 +1260,11 @@ package rendezvous_test_pkg;
       send(203, 5 * 4096);
       drain();
       check_counters();
+
+      // Idle rails with nothing outstanding are never fenced by their timer
+      cycles(3 * cfg_timeout);
+      if (pins.status_rail_fenced != 4'h0)
+        report_error("status_rail_fenced of idle rails", "0", $sformatf("%h", pins.status_rail_fenced));
 
       // Every rail is fenced after a core reset, and nothing is sent until one is released
       core_reset_pulse(40);
