@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lint bench mutants coverage early check test signoff
+.PHONY: help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -34,7 +34,21 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
 
 check: place
-	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) check-floorplan check-floorplan-selftest check-cells check-cells-selftest
+
+# Own check of banned masters, SLVT share and utilization, on the newest database.
+CELLS_DB ?= build/flow/place.odb
+check-cells: $(CELLS_DB)
+	env CHECK_DB=$(CELLS_DB) openroad -exit -no_init scripts/check_cells.tcl
+
+# One cell swapped to a fractional drive must fail the check.
+check-cells-selftest: $(CELLS_DB)
+	mkdir -p build/selftest
+	env IN_DB=$(CELLS_DB) OUT_DB=build/selftest/banned_master.odb openroad -exit -no_init tests/cases/cells_banned_master.tcl
+	if env CHECK_DB=build/selftest/banned_master.odb openroad -exit -no_init scripts/check_cells.tcl > build/selftest/check_cells.log 2>&1; then \
+	    echo "check_cells passed a banned master"; exit 1; fi
+	grep -F 'FAIL banned fractional-drive cell' build/selftest/check_cells.log
+	@echo "check_cells rejects a banned master"
 
 test: mutants early check
 

@@ -1,0 +1,62 @@
+set target $::env(CHECK_DB)
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL $message"
+}
+
+read_db $target
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BANNED MASTERS AND VT SHARE
+# A drive field with a "p" is a fractional drive (xp33, x1p5, FILLERxp5), banned by the kit update.
+set cells 0
+set slvt 0
+set banned 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {x[0-9]*p[0-9]+} $name] || [regexp {^FILLERxp} $name]} {
+        incr banned
+        if {$banned <= 10} { fail "banned fractional-drive cell [$inst getName] ($name)" }
+    }
+    set sequential [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]
+    if {[string match *_SL $name] && $sequential} {
+        incr banned
+        if {$banned <= 10} { fail "banned SLVT sequential cell [$inst getName] ($name)" }
+    }
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+}
+if {$cells == 0} {
+    fail "no standard cell found in $target"
+    exit 1
+}
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "cells %d, SLVT %d (%.1f%%), banned %d" $cells $slvt $share $banned]
+if {$share > 35.0} {
+    fail [format "SLVT share %.1f%% is over 35%%" $share]
+}
+
+# UTILIZATION
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+if {[llength $failures] > 0} {
+    puts "check_cells: [llength $failures] failures"
+    exit 1
+}
+puts "check_cells: PASS"
