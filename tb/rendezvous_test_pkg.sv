@@ -1143,6 +1143,8 @@ package rendezvous_test_pkg;
 
     // RUN: FENCES
     task run_fences();
+      rail_completion_t kept[$];
+      int        reissues_before;
       longint    first_fence;
       longint    second_fence;
       int        waited;
@@ -1265,6 +1267,31 @@ package rendezvous_test_pkg;
       cycles(3 * cfg_timeout);
       if (pins.status_rail_fenced != 4'h0)
         report_error("status_rail_fenced of idle rails", "0", $sformatf("%h", pins.status_rail_fenced));
+
+      // A rail that completes one of three commands and stalls with two outstanding still times out.
+      // With no other rail enabled the walk must wait until one is.
+      set_register(RAIL_ENABLE_ADDR, 32'h1);
+      reissues_before = reissue_count;
+      hold_and_send(4'h1, 210, 3 * 4096, 3);
+      kept = rail_queue[0];
+      kept.delete(0);
+      rail_queue[0] = '{rail_queue[0][0]};
+      rail_hold = 4'h0;
+      for (waited = 0; waited < 100 && !rails_quiet(); waited++)
+        cycles(1);
+      rail_hold = 4'h1;
+      rail_queue[0] = kept;
+      wait_fenced(0, 2 * cfg_timeout);
+      cycles(100);
+      if (reissue_count != reissues_before)
+        report_error("walk with no eligible rail", "no reissue", $sformatf("%0d reissues", reissue_count - reissues_before));
+      set_register(RAIL_ENABLE_ADDR, 32'hF);
+      for (waited = 0; waited < 2000 && active.size() > 0; waited++)
+        cycles(1);
+      reset_rail(0);
+      release_rails(4'h1, 1);
+      rail_hold = 4'h0;
+      drain();
 
       // Every rail is fenced after a core reset, and nothing is sent until one is released
       core_reset_pulse(40);
