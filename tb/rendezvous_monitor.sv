@@ -81,7 +81,7 @@ module rendezvous_monitor
         up_low_edges[r] = status_rail_up[r] ? 0 : up_low_edges[r] + 1;
         if (status_rail_fenced[r] && !fenced_seen[r]) begin
           timed_out = cfg_timeout > 0 && timer[r] >= cfg_timeout - 6;
-          fell = up_fall_cycle[r] >= 0 && cycle - up_fall_cycle[r] <= 4;
+          fell = up_fall_cycle[r] >= 0 && cycle - up_fall_cycle[r] == 2;
           if (!timed_out && !fell && !in_core_reset)
             report_error($sformatf("status_rail_fenced[%0d] rise", r), "a timeout, a fall of status_rail_up or a reset",
                          $sformatf("timer %0d of %0d, no fall of status_rail_up", timer[r], cfg_timeout));
@@ -99,8 +99,8 @@ module rendezvous_monitor
           timer[r] = 0;
         end
         fenced_seen[r] = status_rail_fenced[r];
-        if (!fenced_seen[r] && !in_core_reset && up_fall_cycle[r] >= 0 && cycle - up_fall_cycle[r] == 4)
-          report_error($sformatf("status_rail_fenced[%0d] after status_rail_up fell", r), "high within 3 cycles", "low");
+        if (!fenced_seen[r] && !in_core_reset && up_fall_cycle[r] >= 0 && cycle - up_fall_cycle[r] == 2)
+          report_error($sformatf("status_rail_fenced[%0d] after status_rail_up fell", r), "high two edges later", "low");
         if (!fenced_seen[r] && cfg_timeout > 0 && timer[r] == cfg_timeout + 8)
           report_error($sformatf("status_rail_fenced[%0d] after the rail timeout", r),
                        $sformatf("high after %0d cycles with commands outstanding", cfg_timeout), "low");
@@ -122,9 +122,9 @@ module rendezvous_monitor
         end
         if (fenced_seen[r] && rail_cmd_valid[r] && !continuing && !(held[r] && fence_cycle[r] == cycle) && !protocol_off)
           report_error($sformatf("rail %0d command", r), "no new command on a fenced rail", $sformatf("%h", data));
-        if (fenced_seen[r] && held[r] && rail_cmd_valid[r] && up_low_edges[r] >= 3)
-          report_error($sformatf("rail %0d command held at a fenced rail", r), "removed once status_rail_up is low",
-                       "still valid");
+        if (rail_cmd_valid[r] && up_low_edges[r] >= 3 && !protocol_off)
+          report_error($sformatf("rail %0d command while status_rail_up is low", r),
+                       "removed by the second edge after the fall", "valid");
         if (rail_cmd_valid[r] && rail_cmd_ready[r]) begin
           take_command(r, data, fenced_seen[r] && held[r]);
           if (fenced_seen[r])

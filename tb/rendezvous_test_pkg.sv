@@ -630,12 +630,26 @@ package rendezvous_test_pkg;
         else
           busy_count++;
       read_register(ENGINE_STATUS_ADDR, status);
-      if (status[14:8] != 7'(busy_count) || (status[21:16] != 6'(done_count) && status[21:16] != 6'(done_count - 1)))
+      if (status[14:8] != 7'(busy_count) || status[21:16] != 6'(done_count))
         report_error("ENGINE_STATUS with records held by the host",
-                     $sformatf("%0d entries in use and %0d (or one fewer) records queued", busy_count, done_count),
+                     $sformatf("%0d entries in use and %0d records queued", busy_count, done_count),
                      $sformatf("%0d and %0d", status[14:8], status[21:16]));
       rail_hold = 4'h0;
       cycles(300);
+
+      // More records than the FIFO holds: the count saturates and done entries stay in the window
+      source_on = 1;
+      wait_window_full(200);
+      source_stop();
+      cycles(50);
+      done_count = 0;
+      foreach (active[c])
+        if (active[c].complete())
+          done_count++;
+      note($sformatf("%0d messages done behind a stalled host", done_count));
+      if (done_count <= 64)
+        report_error("messages done behind a stalled host", "more than the 64 records of the FIFO", $sformatf("%0d", done_count));
+      check_register(ENGINE_STATUS_ADDR, {10'h0, 6'd63, 1'b0, 7'(depth), 3'h0, 1'b0, 4'hF});
       host_ready_pct = 30;
       drain();
       host_ready_pct = 100;
