@@ -15,6 +15,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Budgets for ports in the mode where the specification gives them none: the scan ports
+# in func (static, at the functional clock) and the functional ports in shift (held still,
+# at the shift clock). Both at half the period, as the scan ports have in shift.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["host_*", "rail_*", "status_*", "reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "reg_error"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
