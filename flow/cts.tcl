@@ -34,8 +34,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO TAPS
-# Each SRAM clock pin goes to the tree net nearest to it whose earliest arrival is 20 to 30 ps ahead
-# of the mean arrival at the flops, which covers the SRAMs' flat 50 ps hold.
+# The SRAM views carry a flat 50 ps hold on every input, so their clock is tapped one buffer stage
+# ahead of the flops around them. Arrivals are those of a rising clk edge at FF, in ps.
 proc fast_arrival {pin} {
     set earliest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise min]
@@ -95,30 +95,76 @@ foreach net [$block getNets] {
     }
 }
 
-foreach iterm $macro_clocks {
-    set box [$iterm getBBox]
-    set best ""
-    set best_distance 1e12
-    foreach tap $taps {
-        lassign $tap net time driver
-        set ahead [expr {$mean - $time}]
-        if {$ahead < 20 || $ahead > 30} continue
-        set driver_box [$driver getBBox]
-        set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-            set best_ahead $ahead
+# Each SRAM gets its own clock buffer beside its clock pins, because two 25 fF pins would slow a
+# leaf net and its flops. The buffer takes its input two buffer stages above the nearest ungated
+# leaf. With the SRAM's own buffer and its 50 fF load, the pins then see the clock about one stage
+# ahead of the flops around them.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    if {$best eq ""} {
-        error "no tree net 20 to 30 ps ahead of the flops for [[$iterm getInst] getName]"
+    return ""
+}
+
+set leaves [lmap tap $taps {
+    lassign $tap net time driver
+    expr {[string match clkbuf_leaf* [$driver getName]] ? $driver : [continue]}
+}]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_clocks {}
+foreach iterm $macro_clocks {
+    dict lappend sram_clocks [$iterm getInst] $iterm
+}
+dict for {inst pins} $sram_clocks {
+    set box [[lindex $pins 0] getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaves {
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f ps ahead" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] $best_ahead]
+    dict set nearest_leaf $inst $nearest
+    set parent [driver_of [[$nearest findITerm A] getNet]]
+    set grandparent [driver_of [[$parent findITerm A] getNet]]
+    set tap [[$grandparent findITerm A] getNet]
+
+    set name [$inst getName]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $tap
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+report_wns
+
+# Arrival at the SRAM clock pins against the flops on the nearest leaf
+set report [open $build/reports/cts_sram_clocks.txt w]
+dict for {inst pins} $sram_clocks {
+    set name [$inst getName]/[[[lindex $pins 0] getMTerm] getName]
+    set local {}
+    foreach iterm [[[[dict get $nearest_leaf $inst] findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend local [fast_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+        }
+    }
+    set flops [expr {[tcl::mathop::+ {*}$local] / [llength $local]}]
+    set line [format "%-48s %6.1f ps ahead of its leaf's flops, %6.1f ps of the mean" $name \
+        [expr {$flops - [fast_arrival [get_pins $name]]}] [expr {$mean - [fast_arrival [get_pins $name]]}]]
+    puts $line
+    puts $report $line
+}
+close $report
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
@@ -128,6 +174,11 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers cost a few picoseconds of setup, which a last pass wins back.
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,3 +3,5 @@ flow-01,2026-12-21,place (constraint check failed),0.1,0.0,,0.10,,,,
 flow-02,2026-12-21,place,0.4,0.0,-11.6,0.10,,9560,65704,54.9
 flow-03,2026-12-22,place (constraint check failed),0.1,0.0,,0.10,,,,
 flow-04,2026-12-22,place,1.7,0.0,-12.4,0.10,,9579,65905,54.9
+flow-05,2026-12-22,cts,-2.7,-5.4,7.9,0.10,,10430,,57.3
+flow-06,2026-12-22,cts,0.6,0.0,6.3,0.10,,9138,63399,56.5
