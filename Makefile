@@ -8,8 +8,9 @@ export TMPDIR ?= /tmp
 
 -include flow/flow.mk
 -include model/model.mk
+-include tests/scan.mk
 
-.PHONY: help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
+.PHONY: four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -50,7 +51,13 @@ check-cells-selftest: $(CELLS_DB)
 	grep -F 'FAIL banned fractional-drive cell' build/selftest/check_cells.log
 	@echo "check_cells rejects a banned master"
 
-test: mutants early check
+# Icarus run of the RTL in which no control output may be unknown after reset, and the
+# case that leaves one undriven, which it must reject.
+four-state:
+	bash tests/four_state_reset.sh
+	bash tests/four_state_reset.sh --cases
+
+test: mutants early check four-state
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full

@@ -255,6 +255,10 @@ n = ceil(length / 2^e), at most 32, and 0 for a zero-length message. Stripes 0 t
 A zero-length message, like a descriptor error, takes a window entry that is done at once,
 and its record follows.
 
+Each message costs the context macro one write and one read, so messages of one stripe
+are planned at one every two cycles; messages of two stripes or more keep one stripe per
+cycle without a gap between messages.
+
 Rails are chosen by weighted round robin. A rail is eligible when its bit in
 ``RAIL_ENABLE`` is set, ``status_rail_up`` is high and the rail is not fenced. The planner
 keeps a current rail and a count of stripes sent to it. It sends the next stripe to the
@@ -286,7 +290,9 @@ allocated, so a completion for such a stripe is counted as a duplicate.
 A merged completion that sets a new bit also adds its bytes to the progress word of its
 rail and context and stores its sequence there. The first such completion from a rail in a
 use of the context starts the word from zero. After the record, the word holds that rail's
-total for the message until the context's next use sends it a completion.
+total for the message until the context's next use sends it a completion. A word that no
+completion has written since power-up reads as an undefined value; a core reset leaves
+the words as they were.
 
 Done entries are turned into records in order of window entry index, lowest first, one per
 cycle at most, while the record FIFO (64 records) has room. An entry that becomes done
@@ -338,7 +344,8 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. A request to an address not listed
 below, or not a multiple of 4, ends with ``reg_error`` and changes nothing; so does a write
-to a read-only register and a write of an illegal value. Unlisted bits read as zero.
+to a read-only register and a write of an illegal value. Unlisted bits read as zero and
+are ignored on write; legality is judged on the listed fields only.
 
 .. list-table::
    :header-rows: 1
