@@ -40,9 +40,9 @@ Decision
 --------
 
 The budgets stay on every port in both modes, which keeps both modes fully constrained and
-passes the constrained and exceptions checks. The ``sdc`` check can only pass once the limits
-give budgets to the scan ports in ``func`` and to the other ports in ``shift``; until then it
-is open.
+passes the constrained and exceptions checks. The sign-off configuration has since given the
+scan ports 50% in ``func`` and the functional ports 50% in ``shift``, and the early sign-off on
+the flow-06 placement passes all five checks it runs, with the verdict SIGNOFF PARTIAL.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +51,12 @@ is open.
      - sdc
      - constrained
      - exceptions
-   * - budgets on every port
+   * - budgets on every port, before the configuration gave them
      - fail (4 items)
+     - pass
+     - pass
+   * - budgets on every port, flow-06
+     - pass
      - pass
      - pass
    * - false paths in place of the extra budgets
