@@ -442,7 +442,9 @@ them until ``reg_req`` falls; it then drops ``reg_ack``, and a new request may s
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` may change at any time. Each is taken through a two-flop
+``rst_n`` and ``reg_rst_n`` may change at any time. With ``test_mode`` high they act on
+their domains directly, without the synchronizers, so that test patterns control the
+resets; everything below describes ``test_mode`` low. Each is taken through a two-flop
 synchronizer in its own domain, so a domain enters and leaves reset two or three edges of
 its clock after the pin changes.
 
@@ -452,7 +454,7 @@ Core reset (``rst_n`` low), with ``reg_rst_n`` high:
   low and ``status_rail_fenced`` is 0xF, from the third ``clk`` edge after ``rst_n`` falls
   until the first cycle in which the engine takes traffic again.
 - Every window entry, context, generation, FIFO, fence, timer, counter and register returns
-  to its reset value. Descriptors, commands and records in flight are lost. The macros keep
+  to its reset value. No walk is pending after the reset. Descriptors, commands and records in flight are lost. The macros keep
   their contents, which are not used before they are written again.
 - A register request that is pending when the core reset is seen in the ``reg_clk``
   domain, or that starts while it lasts, ends with ``reg_error`` and ``reg_rdata`` zero; a
