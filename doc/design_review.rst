@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the statement of work and the plan. A second reading of the plan against the statement of
 work followed. Each row gives the failing case as found, its severity, the fix that the
 plan and the interface specification took, and the test or run that covers it. The result
-column is filled in as the tests run; "open" means the covering test has not passed yet.
+column gives the outcome of the covering run: bench runs are those of
+``signoff run --only bench``, and "open" means the covering run has not been made yet.
 
 First review
 ------------
@@ -27,13 +28,13 @@ First review
        context in the next two cycles.
      - bench: back-to-back completions of one context on one rail, progress registers
        checked against the scoreboard
-     - open
+     - pass: run progress
    * - 2. An intake write loses to a record read on the context macro, the planner starts
        anyway, and the record of the previous use is built with the new host tag.
      - high
      - The planner starts a message only in the cycle its context write is granted.
      - bench: record backlog with new descriptors and short rail turnaround
-     - open
+     - pass: run window
    * - 3. A 2-bit generation in the progress words lets a completion four uses later, or
        power-up contents, add to a stale count.
      - high
@@ -41,14 +42,14 @@ First review
        starts the count from zero. No generation in the progress words.
      - bench: contexts reused in rotation over all rails; gate simulation from random and
        all-ones starts
-     - open
+     - pass: runs progress and window; gate simulation not run yet
    * - 4. One-stripe messages cost the context macro a write and a read each, so they run
        at one per two cycles.
      - medium
      - The specification states the one-per-two-cycles limit for one-stripe messages and
        one stripe per cycle for two stripes or more.
      - bench workload (stripe rate) and a one-stripe burst checked against the limit
-     - open
+     - pass: run workload, 100 per 100 cycles, one-stripe burst 50
    * - 5. After a core reset alone a rail still holds an old command; a new use of the
        context gets the same generation and the old completion completes it early.
      - high
@@ -56,13 +57,13 @@ First review
        are released only after a rail reset. The silence timer of the plan was dropped.
      - bench: core reset in mid-traffic with stale completions after it; release without
        and with a rail reset
-     - open
+     - pass: run core_reset
    * - 6. A zero-length descriptor has no stripe and never completes; W of them block the
        engine.
      - high
      - A zero-length message takes an entry that is done at once, so its record follows.
      - bench: more than W zero-length descriptors among normal ones
-     - open
+     - pass: run window
    * - 7. A core reset shorter than a ``reg_clk`` period lets a pending read return a value
        that never held, or a write happen twice.
      - medium
@@ -70,41 +71,41 @@ First review
        the core reset is seen ends with ``reg_error`` and its write is not carried out.
      - bench: core reset during a register read and during a write, access in the first
        cycle after each reset
-     - open
+     - pass: runs core_reset and port_reset
    * - 8. The stripe size was read twice, at intake and by the planner, so a write between
        them gives commands and a later reissue different lengths.
      - medium
      - The intake samples the stripe size once; exponent, count and last length travel
        with the message and sit in the stripe table row for reissue.
      - bench: stripe size written in mid-traffic, then a rail fenced
-     - open
+     - pass: run walk
    * - 9. A rail band is 56 um tall but its three macros stack to 84 um, with every pin on
        one edge.
      - high
      - Two macro columns per band: FIFO and bank 0 mirrored facing the east strip, bank 1
        unmirrored facing a channel.
      - floorplan script's fit report and the floorplan check on the placed run
-     - open
+     - pass: floorplan check on the placed run
    * - 10. With FILLERxp5 banned, odd gaps leave one-site holes.
      - medium
      - Fill with FILLER and TAPCELL_WITH_FILLER; one-site gaps disallowed in detailed
        placement and every ECO legalization.
      - ``signoff`` placement and drc on the routed base and the ECO; banned-cell check
-     - open
+     - open: needs the routed run
    * - 11. A walk step reads and writes a single-port row and three FIFOs take one command
        a cycle each, so 64 entries take at least 171 cycles, not 64.
      - medium
      - A read and a write-back cycle per entry plus a cycle per command; the specification
        derives the worst pause.
      - bench: fence with a full window, planner pause measured
-     - open
+     - pass: run walk, 149 cycles for a full window
    * - 12. Typical-only macro views with a flat 50 ps hold: registers driving macro inputs
        fail hold at FF, and fixing it costs about 2,500 buffers.
      - medium
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - open
+     - open: placed-estimate hold +6.3 ps after 3,461 hold buffers; needs extracted timing
 
 Second review
 -------------
@@ -124,13 +125,13 @@ Second review
      - A sticky error bit per window entry, set by any merged completion with a non-zero
        status, gives record status 1. Status codes are in the interface specification.
      - bench: one failing completion in a four-stripe message
-     - open
+     - pass: runs descriptors and window
    * - 2. A rail engine resets for 2,000 cycles under load; its five lost stripes are never
        reissued because other completions keep restarting the timer.
      - high
      - A fall of ``status_rail_up`` fences the rail like a timeout.
      - bench: ``status_rail_up`` pulsed low with stripes outstanding
-     - open
+     - pass: run fences
    * - 3. After a core reset a stalled rail stays silent for the timeout, then returns an
        old completion that matches a new use of the context.
      - high
@@ -138,7 +139,7 @@ Second review
        and high again since the fence.
      - bench: core reset with a stalled rail, old completion returned after the release
        attempt
-     - open
+     - pass: run core_reset
    * - 4. Commands survive the flush of a fenced rail (in the output register, or planned
        after the flush) and are sent when the rail returns.
      - high
@@ -147,17 +148,17 @@ Second review
        down.
      - bench: rail stalled with valid high at the fence, rail reset, no old command seen
        after the release
-     - open
+     - pass: run fences
    * - 5. A second rail stalls during a walk; its FIFO fills and the walk waits forever, or
        stripes moved to it are lost.
      - high
      - A fence during a walk empties the rail at once, and another whole walk follows.
      - bench: two rails stalled in turn; Murphi pipeline model
-     - open
+     - pass: run fences; merge pipeline model
    * - 6. A stripe command can't describe a shorter last stripe: the rail either overruns
        the buffer or computes a wrong offset.
      - high
      - Power-of-two stripe length with its exponent and the stripe's own length in the
        command.
      - bench: odd lengths checked against the scoreboard; reference model vectors
-     - open
+     - pass: runs descriptors and vectors
