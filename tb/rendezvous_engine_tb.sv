@@ -56,7 +56,7 @@ module rendezvous_engine_tb;
     .reg_error          (pins.reg_error),
     .reg_rdata          (pins.reg_rdata),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (pins.test_mode),
     .scan_in            (8'h00),
     .scan_out           (scan_out)
   );
@@ -124,6 +124,7 @@ module rendezvous_engine_tb;
     pins.reg_write = 0;
     pins.reg_addr = '0;
     pins.reg_wdata = '0;
+    pins.test_mode = 0;
     test = new(pins);
     if (!$value$plusargs("test=%s", name))
       name = "workload";

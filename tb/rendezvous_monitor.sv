@@ -32,6 +32,7 @@ module rendezvous_monitor
   int          ready_low_edges[4] = '{0, 0, 0, 0};
   logic        record_waiting = 0;
   logic [127:0] record_waiting_data;
+  bit          ready_since_reset = 1;
 
   always @(posedge clk) begin
     bit          reset_quiet;
@@ -47,6 +48,7 @@ module rendezvous_monitor
       reset_edges++;
       edges_after_reset = 0;
       in_core_reset = 1;
+      ready_since_reset = 0;
     end else begin
       if (reset_edges > 0)
         last_reset_edges = reset_edges;
@@ -73,6 +75,13 @@ module rendezvous_monitor
                      "host_desc_ready, host_cpl_valid, rail_cmd_valid and rail_cpl_ready low, status_rail_fenced 0xF",
                      $sformatf("%b %b %h %h %h", host_desc_ready, host_cpl_valid, rail_cmd_valid, rail_cpl_ready,
                                status_rail_fenced));
+
+      // The core leaves reset at most three edges after rst_n rises, and no walk is pending then, so the
+      // registered host_desc_ready must be high by the fifth edge.
+      if (host_desc_ready && edges_after_reset > 0)
+        ready_since_reset = 1;
+      if (edges_after_reset == 5 && last_reset_edges >= 4 && !ready_since_reset)
+        report_error("host_desc_ready after a core reset", "high by the fifth edge after rst_n rises", "low");
 
       // FENCES
       for (int r = 0; r < 4; r++) begin

@@ -26,4 +26,5 @@ interface rendezvous_pins;
   logic         reg_ack;
   logic         reg_error;
   logic [31:0]  reg_rdata;
+  logic         test_mode;
 endinterface

@@ -956,6 +956,10 @@ package rendezvous_test_pkg;
       bit [31:0] rdata;
       bit        error;
       bit        answered;
+      bit [31:0] high;
+      bit [31:0] sequence_number;
+      int        last_sequence;
+      int        older;
       bring_up();
       set_latency(5, 40);
       set_ready(80);
@@ -1050,10 +1054,60 @@ package rendezvous_test_pkg;
       check_counters();
 
       // Progress words on every rail after the reset
-      send(9, 4 * 4096 - 5);
+      for (int c = 9; c < 12; c++)
+        send(c, 4 * 4096 - c);
       drain();
-      for (int r = 0; r < 4; r++)
-        check_progress(9, r);
+      for (int c = 9; c < 12; c++)
+        for (int r = 0; r < 4; r++)
+          check_progress(c, r);
+
+      // PROGRESS_BYTES_HI and PROGRESS_SEQUENCE after a core reset read zero or the word read last,
+      // which is on rail 3, and never an older word of rail 0, the rail that the reset selects.
+      // One of the three words of rail 0 has a sequence that differs from both.
+      last_sequence = progress_history[3 * 256 + 9][$].sequence_number;
+      older = 9;
+      for (int c = 10; c < 12; c++)
+        if (progress_history[0 * 256 + older][$].sequence_number inside {0, last_sequence})
+          older = c;
+      check_progress(older, 0);
+      check_progress(9, 3);
+      core_reset_pulse(40);
+      reg_cycles(4);
+      read_register(PROGRESS_BYTES_HI_ADDR, high);
+      read_register(PROGRESS_SEQUENCE_ADDR, sequence_number);
+      if (!(high == 0 && sequence_number == 0) && !(high == 0 && sequence_number == 32'(last_sequence)))
+        report_error("PROGRESS_BYTES_HI and PROGRESS_SEQUENCE after a core reset",
+                     $sformatf("0 and 0, or 0 and %0d from the word read last", last_sequence),
+                     $sformatf("%0d and %0d", high, sequence_number));
+      recover_rails();
+
+      // With test_mode high the resets act at the next edge, and the engine otherwise works as usual
+      pins.test_mode = 1;
+      reg_cycles(2);
+      check_register(ENGINE_ID_ADDR, ENGINE_ID_VALUE);
+      send(12, 3 * 4096);
+      drain();
+      #0.37;
+      pins.rst_n = 0;
+      cycles(2);
+      if (pins.host_desc_ready || pins.status_rail_fenced != 4'hF)
+        report_error("outputs at the second edge after rst_n falls with test_mode high",
+                     "host_desc_ready low, status_rail_fenced 0xF",
+                     $sformatf("%b %h", pins.host_desc_ready, pins.status_rail_fenced));
+      cycles(38);
+      #0.37;
+      pins.rst_n = 1;
+      cycles(2);
+      if (!pins.host_desc_ready)
+        report_error("host_desc_ready at the second edge after rst_n rises with test_mode high", "high", "low");
+      reg_cycles(4);
+      recover_rails();
+      send(13, 5 * 4096);
+      drain();
+      check_counters();
+      pins.test_mode = 0;
+      reg_cycles(2);
+      check_register(ENGINE_ID_ADDR, ENGINE_ID_VALUE);
     endtask
 
     // RUN: PORT RESET
