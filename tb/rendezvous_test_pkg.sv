@@ -594,6 +594,42 @@ package rendezvous_test_pkg;
     endtask
 
     // RUN: WINDOW
+    // Held completions are shuffled, copied to the end of every rail's queue and followed by the
+    // completion of one stripe per message, chosen by round, which keeps each entry open for its copies.
+    function automatic void shuffle_completions(ref rail_completion_t items[$]);
+      for (int i = items.size() - 1; i > 0; i--) begin
+        int j = $urandom_range(i, 0);
+        rail_completion_t item = items[i];
+        items[i] = items[j];
+        items[j] = item;
+      end
+    endfunction
+
+    task copy_to_every_rail(int round);
+      rail_completion_t copies[4][$];
+      rail_completion_t late[4][$];
+      for (int r = 0; r < 4; r++) begin
+        rail_completion_t kept[$];
+        foreach (rail_queue[r][i]) begin
+          rail_completion_t item = rail_queue[r][i];
+          if (int'(item.stripe) == (int'(item.context_id) + 7 * round) % 32)
+            late[r].push_back(item);
+          else begin
+            kept.push_back(item);
+            item.repeat_of = 1;
+            for (int q = 0; q < 4; q++)
+              copies[q].push_back(item);
+          end
+        end
+        rail_queue[r] = kept;
+      end
+      for (int r = 0; r < 4; r++) begin
+        shuffle_completions(rail_queue[r]);
+        shuffle_completions(copies[r]);
+        rail_queue[r] = {rail_queue[r], copies[r], late[r]};
+      end
+    endtask
+
     task run_window();
       int        depth;
       int        done_count;
@@ -687,7 +723,9 @@ package rendezvous_test_pkg;
 
       // Every entry, stripe bit and rail, with each completion sent twice in shuffled order and every
       // completion of one rail failing. The same contexts come back two rounds later into entries just
-      // left by other contexts, and those of rounds 0 and 2 sit in the second progress bank.
+      // left by other contexts, and those of rounds 0 and 2 sit in the second progress bank. A copy of
+      // each completion then follows on every rail while one stripe of its message is held back, so
+      // every rail brings a duplicate of every stripe bit of every entry.
       set_register(STRIPE_SIZE_ADDR, 6);
       for (int round = 0; round < 4; round++) begin
         int base = (round % 2) ? 0 : 128;
@@ -702,8 +740,7 @@ package rendezvous_test_pkg;
                                              rail_taken_commands[3] < commands + 32 * depth; waited++)
           cycles(1);
         rail_status[round] = 2'd0;
-        for (int r = 0; r < 4; r++)
-          shuffle_rail_queue(r);
+        copy_to_every_rail(round);
         rail_repeat = 4'hF;
         rail_hold = 4'h0;
         drain();
@@ -715,6 +752,17 @@ package rendezvous_test_pkg;
             check_progress(base + i, i % 4, 1);
       end
       set_register(STRIPE_SIZE_ADDR, 12);
+
+      // Commands wait at the pins of every rail while the FIFOs behind them fill, and each must still
+      // leave once, in plan order
+      start_segment(1, 4'hF);
+      set_ready(0);
+      for (int i = 0; i < 6; i++)
+        void'(send_new(length_for(8, 12)));
+      cycles(150);
+      set_ready(100);
+      drain();
+      check_rail_order();
 
       // Record latency with nothing ahead
       set_latency(5, 5);
