@@ -286,7 +286,7 @@ package rendezvous_test_pkg;
     endtask
 
     // bytes_only reads just PROGRESS_BYTES_LO, for sweeps where the words stay below 2^32.
-    task check_progress(int context_id, int rail, bit bytes_only = 0);
+    task check_progress(int context_id, int rail, bit bytes_only = 0, bit reselect = 1);
       int        key = rail * 256 + context_id;
       bit [31:0] low;
       bit [31:0] high;
@@ -296,7 +296,8 @@ package rendezvous_test_pkg;
       bit        matched = 0;
       longint    seen_bytes;
       progress_state_t states[$];
-      set_register(PROGRESS_SELECT_ADDR, {22'h0, 2'(rail), 8'(context_id)});
+      if (reselect)
+        set_register(PROGRESS_SELECT_ADDR, {22'h0, 2'(rail), 8'(context_id)});
       bubble_count[rail] = 0;
       bubble_allowed[rail] = 1;
       start = cycle;
@@ -567,27 +568,38 @@ package rendezvous_test_pkg;
       check_counters();
       clear_counters();
 
-      // Progress read against a continuous completion stream on each rail
+      // Progress reads against a continuous completion stream on each rail. The reads start at
+      // shifting phases, and each must take exactly one bubble of rail_cpl_ready.
       set_register(STRIPE_SIZE_ADDR, 6);
       start_segment(1, 4'hF);
       for (int rail = 0; rail < 4; rail++) begin
-        int base = 60 + 3 * rail;
+        int base = 60 + 16 * rail;
+        int taken = rail_taken_commands[rail];
+        int reads = 0;
         set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
-        for (int c = base; c < base + 3; c++)
-          hold_and_send(4'h1 << rail, c, 32 * 64 - c, 32);
-        fork
-          check_progress(base + 1, rail);
-          begin
-            reg_cycles(5);
-            rail_hold = 4'h0;
-          end
-        join
-        if (bubble_count[rail] != 1)
-          report_error($sformatf("rail_cpl_ready[%0d] bubble for a progress read against a continuous stream", rail),
-                       "one", $sformatf("%0d", bubble_count[rail]));
+        rail_hold = 4'h1 << rail;
+        for (int c = base; c < base + 16; c++)
+          send(c, 32 * 64 - 1 - (c - base));
+        for (int waited = 0; waited < 2000 && rail_taken_commands[rail] < taken + 16 * 32; waited++)
+          cycles(1);
+        set_register(PROGRESS_SELECT_ADDR, {22'h0, 2'(rail), 8'(base)});
+        rail_hold = 4'h0;
+        cycles(12);
+        while (rail_queue[rail].size() > 64) begin
+          check_progress(base, rail, 1, 0);
+          reads++;
+          if (bubble_count[rail] != 1)
+            report_error($sformatf("rail_cpl_ready[%0d] bubble for progress read %0d against a continuous stream", rail,
+                                   reads), "one", $sformatf("%0d", bubble_count[rail]));
+          reg_cycles(reads % 4);
+        end
+        note($sformatf("%0d progress reads against the stream of rail %0d", reads, rail));
+        if (reads < 3)
+          report_error($sformatf("progress reads against the stream of rail %0d", rail), "at least three",
+                       $sformatf("%0d", reads));
         drain();
-        check_progress(base + 1, rail);
-        check_progress(base + 2, rail);
+        check_progress(base, rail);
+        check_progress(base + 15, rail);
       end
       check_rail_order();
       check_counters();
