@@ -35,7 +35,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
 
 check: place
-	$(MAKE) check-floorplan check-floorplan-selftest check-cells check-cells-selftest
+	$(MAKE) check-floorplan check-floorplan-selftest check-cells check-cells-selftest scan-shift scan-shift-selftest
 
 # Own check of banned masters, SLVT share and utilization, on the newest database.
 CELLS_DB ?= build/flow/place.odb
