@@ -608,6 +608,8 @@ package rendezvous_test_pkg;
     // RUN: WINDOW
     // Held completions are shuffled, copied to the end of every rail's queue and followed by the
     // completion of one stripe per message, chosen by round, which keeps each entry open for its copies.
+    // Only the copies on the failing rail fail. The held-back completions are due once every rail has
+    // sent its copies, so no failing copy meets a finished message.
     function automatic void shuffle_completions(ref rail_completion_t items[$]);
       for (int i = items.size() - 1; i > 0; i--) begin
         int j = $urandom_range(i, 0);
@@ -617,9 +619,10 @@ package rendezvous_test_pkg;
       end
     endfunction
 
-    task copy_to_every_rail(int round);
+    task copy_to_every_rail(int round, int failing_rail, bit [1:0] failing_status);
       rail_completion_t copies[4][$];
       rail_completion_t late[4][$];
+      int               longest = 0;
       for (int r = 0; r < 4; r++) begin
         rail_completion_t kept[$];
         foreach (rail_queue[r][i]) begin
@@ -629,15 +632,22 @@ package rendezvous_test_pkg;
           else begin
             kept.push_back(item);
             item.repeat_of = 1;
-            for (int q = 0; q < 4; q++)
+            for (int q = 0; q < 4; q++) begin
+              item.status = (q == failing_rail) ? failing_status : 2'd0;
               copies[q].push_back(item);
+            end
           end
         end
         rail_queue[r] = kept;
       end
+      for (int r = 0; r < 4; r++)
+        if (2 * rail_queue[r].size() + copies[r].size() > longest)
+          longest = 2 * rail_queue[r].size() + copies[r].size();
       for (int r = 0; r < 4; r++) begin
         shuffle_completions(rail_queue[r]);
         shuffle_completions(copies[r]);
+        foreach (late[r][i])
+          late[r][i].due = cycle + longest + 32;
         rail_queue[r] = {rail_queue[r], copies[r], late[r]};
       end
     endtask
@@ -752,7 +762,7 @@ package rendezvous_test_pkg;
                                              rail_taken_commands[3] < commands + 32 * depth; waited++)
           cycles(1);
         rail_status[round] = 2'd0;
-        copy_to_every_rail(round);
+        copy_to_every_rail(round, round, 2'(1 + round % 3));
         rail_repeat = 4'hF;
         rail_hold = 4'h0;
         drain();
