@@ -130,9 +130,10 @@ package rendezvous_test_pkg;
       pins.reg_req <= 0;
     endtask
 
-    // expect_error: 0 must succeed, 1 must fail, 2 either
+    // expect_error: 0 must succeed, 1 must fail, 2 either. hold_cycles keeps reg_req high after reg_ack
+    // rises, while the register monitor checks that the answer stays put.
     task access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error,
-                input int expect_error = 0);
+                input int expect_error = 0, input int hold_cycles = 0);
       bit answered;
       register_accesses++;
       raise(write, addr, wdata);
@@ -141,6 +142,7 @@ package rendezvous_test_pkg;
         report_error($sformatf("%s of 0x%04h", write ? "write" : "read", addr), "reg_ack", "no answer");
         error = 1;
       end
+      reg_cycles(hold_cycles);
       lower();
       if (expect_error != 2 && error != expect_error[0])
         report_error($sformatf("%s of 0x%04h (data %h)", write ? "write" : "read", addr, wdata),
@@ -152,10 +154,10 @@ package rendezvous_test_pkg;
       access(0, addr, 0, value, error);
     endtask
 
-    task check_register(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    task check_register(bit [15:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF, int hold_cycles = 0);
       bit [31:0] value;
       bit error;
-      access(0, addr, 0, value, error);
+      access(0, addr, 0, value, error, 0, hold_cycles);
       if (!error && (value & mask) != (expected & mask))
         report_error($sformatf("read of 0x%04h", addr), $sformatf("%h (mask %h)", expected, mask), $sformatf("%h", value));
     endtask
@@ -899,12 +901,12 @@ package rendezvous_test_pkg;
     task expect_refused(bit write, bit [15:0] addr, bit [31:0] wdata = 32'h0);
       bit [31:0] rdata;
       bit error;
-      access(write, addr, wdata, rdata, error, 1);
+      access(write, addr, wdata, rdata, error, 1, 2);
     endtask
 
     task check_write(bit [15:0] addr, bit [31:0] value, bit [31:0] readback);
       set_register(addr, value);
-      check_register(addr, readback);
+      check_register(addr, readback, 32'hFFFF_FFFF, 2);
     endtask
 
     task run_registers();
