@@ -1032,6 +1032,7 @@ package rendezvous_test_pkg;
       bit [31:0] sequence_number;
       int        last_sequence;
       int        older;
+      int        taken;
       bring_up();
       set_latency(5, 40);
       set_ready(80);
@@ -1180,6 +1181,38 @@ package rendezvous_test_pkg;
       pins.test_mode = 0;
       reg_cycles(2);
       check_register(ENGINE_ID_ADDR, ENGINE_ID_VALUE);
+
+      // Reset while a progress read waits behind a completion stream. The read may end either way, and
+      // the requests after the reset must be answered.
+      set_register(RAIL_ENABLE_ADDR, 32'h1);
+      set_register(PROGRESS_SELECT_ADDR, 32'd20);
+      taken = rail_taken_commands[0];
+      rail_hold = 4'h1;
+      for (int c = 20; c < 24; c++)
+        send(c, 32 * 4096);
+      for (int waited = 0; waited < 2000 && rail_taken_commands[0] < taken + 4 * 32; waited++)
+        cycles(1);
+      rail_hold = 4'h0;
+      cycles(12);
+      bubble_allowed[0] = 1;
+      raise(0, PROGRESS_BYTES_LO_ADDR, 0);
+      @(posedge pins.reg_clk);
+      cycles(4);
+      fork
+        core_reset_pulse(40);
+      join_none
+      await_ack(rdata, error, answered);
+      lower();
+      if (!answered || (error && rdata != 0))
+        report_error("progress read pending at a core reset", "an answer, with reg_rdata zero if reg_error",
+                     $sformatf("answered %b reg_error %b reg_rdata %h", answered, error, rdata));
+      wait (pins.rst_n);
+      bubble_allowed[0] = 0;
+      reg_cycles(4);
+      check_register(ENGINE_ID_ADDR, ENGINE_ID_VALUE);
+      recover_rails();
+      void'(send_new(3 * 4096));
+      drain();
     endtask
 
     // RUN: PORT RESET
