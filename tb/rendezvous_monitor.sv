@@ -30,6 +30,7 @@ module rendezvous_monitor
   logic [3:0]  up_before = 4'h0;
   int          up_low_edges[4] = '{0, 0, 0, 0};
   int          ready_low_edges[4] = '{0, 0, 0, 0};
+  longint      last_taken[4] = '{-10, -10, -10, -10};
   logic        record_waiting = 0;
   logic [127:0] record_waiting_data;
   bit          ready_since_reset = 1;
@@ -147,16 +148,23 @@ module rendezvous_monitor
 
       // RAIL COMPLETIONS
       for (int r = 0; r < 4; r++) begin
-        if (rail_cpl_valid[r] && rail_cpl_ready[r])
+        if (rail_cpl_valid[r] && rail_cpl_ready[r]) begin
           take_completion(r, rail_cpl_data[64 * r +: 64]);
+          last_taken[r] = cycle;
+        end
         if (rail_cpl_valid[r] && !rail_cpl_ready[r] && !protocol_off)
           completion_stalls++;
         if (!rail_cpl_ready[r] && !in_core_reset && reset_edges == 0) begin
           ready_low_edges[r]++;
           if (!bubble_allowed[r])
             report_error($sformatf("rail_cpl_ready[%0d]", r), "high outside a core reset and a progress read bubble", "low");
-          else if (ready_low_edges[r] == 1)
+          else if (ready_low_edges[r] == 1) begin
             bubble_count[r]++;
+            // The bubble holds a beat, so a completion must have been taken in the two cycles before it.
+            if (cycle - last_taken[r] > 2)
+              report_error($sformatf("rail_cpl_ready[%0d] bubble", r), "within two cycles of a completion taken",
+                           $sformatf("%0d cycles after the last one", cycle - last_taken[r]));
+          end
           if (ready_low_edges[r] == 2)
             report_error($sformatf("rail_cpl_ready[%0d] bubble", r), "one cycle", "two or more cycles");
         end else

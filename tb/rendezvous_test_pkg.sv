@@ -604,6 +604,22 @@ package rendezvous_test_pkg;
         check_progress(base + 15, rail);
       end
       check_rail_order();
+
+      // Progress reads against short streams whose end moves by one cycle from read to read, so that
+      // some reads become due just as their stream ends
+      for (int rail = 0; rail < 4; rail++) begin
+        set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+        set_register(PROGRESS_SELECT_ADDR, {22'h0, 2'(rail), 8'd124});
+        for (int trial = 0; trial < 24; trial++) begin
+          int stripes = 22 + 3 * (trial / 8);
+          hold_and_send(4'h1 << rail, 124, length_for(stripes, 6), stripes);
+          @(posedge pins.reg_clk);
+          cycles(trial % 8);
+          rail_hold = 4'h0;
+          check_progress(124, rail, 1, 0);
+          drain();
+        end
+      end
       check_counters();
     endtask
 
