@@ -160,6 +160,7 @@ module rendezvous_monitor
             report_error($sformatf("rail_cpl_ready[%0d]", r), "high outside a core reset and a progress read bubble", "low");
           else if (ready_low_edges[r] == 1) begin
             bubble_count[r]++;
+            bubble_cycle[r] = cycle;
             // The bubble holds a beat, so a completion must have been taken in the two cycles before it.
             if (cycle - last_taken[r] > 2)
               report_error($sformatf("rail_cpl_ready[%0d] bubble", r), "within two cycles of a completion taken",

@@ -207,6 +207,7 @@ package rendezvous_tb_pkg;
   int        max_record_latency = 0;
   bit [3:0]  bubble_allowed = 4'h0;       // a PROGRESS_BYTES_LO read is under way on that rail
   int        bubble_count[4] = '{0, 0, 0, 0};
+  longint    bubble_cycle[4] = '{-1, -1, -1, -1};
   bit [45:0] command_log[4][$];           // kept for the vectors run
   bit [127:0] record_log[$];
   bit        keep_logs = 0;

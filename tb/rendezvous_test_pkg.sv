@@ -339,6 +339,21 @@ package rendezvous_test_pkg;
         report_error($sformatf("progress word of context %0d rail %0d", context_id, rail),
                      $sformatf("bytes %0d sequence %0d", states[$].bytes, states[$].sequence_number),
                      $sformatf("bytes %0d sequence %0d", seen_bytes, sequence_number[19:0]));
+
+      // A read that took a bubble read the word in the slot of the completion taken two cycles before
+      // the bubble, so it holds every completion up to the one before that and none after.
+      if (bubble_count[rail] == 1) begin
+        int last = -1;
+        foreach (states[i])
+          if (states[i].cycle <= bubble_cycle[rail] - 3)
+            last = i;
+        if (last >= 0 && (states[last].bytes != seen_bytes ||
+                          (!bytes_only && states[last].sequence_number != int'(sequence_number[19:0]))))
+          report_error($sformatf("progress word of context %0d rail %0d read with a bubble", context_id, rail),
+                       $sformatf("bytes %0d sequence %0d, the word before the completion the bubble holds",
+                                 states[last].bytes, states[last].sequence_number),
+                       $sformatf("bytes %0d sequence %0d", seen_bytes, sequence_number[19:0]));
+      end
     endtask
 
     // START OF EVERY RUN
