@@ -23,7 +23,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts route final gds views check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -31,6 +31,9 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb doc/images/routed.png doc/images/routed_small.png
+gds: $(FLOW_BUILD)/final.gds
 
 # SYNTHESIS
 # Synthesis reads only the clock period from the SDC, so only that line enters its hash.
@@ -85,6 +88,57 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_CTS_INPUTS) flow-force
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/cts.tcl
+
+# ROUTING
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/route.hash: $(FLOW_ROUTE_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS),)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
+
+# FILL AND HAND-OFF DATABASE
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/finish.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/final.hash: $(FLOW_FINAL_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_FINAL_INPUTS),)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/finish.log flow/finish.tcl
+
+# Supply nets are hidden, since the mesh would cover everything else.
+FLOW_IMAGE = env QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+FLOW_IMAGE_OPTIONS = -display_option {Nets/Power false} -display_option {Nets/Ground false}
+
+doc/images/routed.png: $(FLOW_BUILD)/final.odb
+	echo 'read_db $<; save_image -resolution 0.18 $(FLOW_IMAGE_OPTIONS) $@' > $(FLOW_BUILD)/routed_image.tcl
+	$(FLOW_IMAGE) $(FLOW_BUILD)/routed_image.tcl
+
+doc/images/routed_small.png: $(FLOW_BUILD)/final.odb
+	echo 'read_db $<; save_image -width 390 $(FLOW_IMAGE_OPTIONS) $@' > $(FLOW_BUILD)/routed_small_image.tcl
+	$(FLOW_IMAGE) $(FLOW_BUILD)/routed_small_image.tcl
+	test $$(stat -c %s $@) -lt 300000
+
+# GDS
+FLOW_GDS_INPUTS = $(FLOW_BUILD)/final.def flow/gds.py
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/gds.hash: $(FLOW_GDS_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_GDS_INPUTS),)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash
+	klayout -zz -r flow/gds.py -rd in_def=$(FLOW_BUILD)/final.def -rd out_gds=$@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	grep -E '^(black box|instances)' $(FLOW_BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+views: $(FLOW_BUILD)/views/rendezvous_engine_ss.lib $(FLOW_BUILD)/views/rendezvous_engine_ff.lib
+
+$(FLOW_BUILD)/views/rendezvous_engine_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/func.sdc
+	mkdir -p $(dir $@)
+	env VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/views.tcl
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb
