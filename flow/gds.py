@@ -1,0 +1,77 @@
+import os
+import re
+import sys
+
+import pya
+
+top_name = "rendezvous_engine"
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def_path = in_def  # noqa: F821, from klayout -rd
+gds_path = out_gds  # noqa: F821, from klayout -rd
+macros = ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46", "fakeregfile_64x64"]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
+
+# The SRAMs have a LEF and no layout, so they stay empty cells.
+allow_empty = re.compile(r"fake.*")
+
+# READ THE DEF
+# The platform's .lyt carries the layer map. Its LEF paths count from the DEF's folder, and a DEF
+# read from elsewhere silently loses its vias, so every LEF is named here by its full path.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in macros]
+for path in lefs:
+    if not os.path.isfile(path):
+        sys.exit(f"missing LEF {path}")
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_path, options)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"{def_path} has no cell {top_name}")
+
+# CELL LAYOUTS
+# Cells made from the LEF are emptied and filled from the kit's GDS, except the vias the DEF reader
+# builds (VIA_*), which are the design's own.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+
+# Only the design's tree is written, which drops the kit cells it does not use.
+output = pya.Layout()
+output.dbu = layout.dbu
+output_top = output.create_cell(top_name)
+output_top.copy_tree(top)
+
+errors = 0
+for cell in output.each_cell():
+    if cell.is_empty() and cell.cell_index() != output_top.cell_index():
+        if allow_empty.match(cell.name):
+            print(f"black box: {cell.name}")
+        else:
+            print(f"ERROR: cell {cell.name} has no layout")
+            errors += 1
+    if cell.cell_index() != output_top.cell_index() and cell.parent_cells() == 0:
+        print(f"ERROR: cell {cell.name} is placed nowhere")
+        errors += 1
+
+labels = 0
+for index in output.layer_indexes():
+    if output.get_info(index).datatype == 2:
+        labels += output_top.shapes(index).size()
+instances = output_top.child_instances()
+print(f"instances {instances}, labels {labels}, cells {output.cells()}")
+if instances == 0 or labels == 0:
+    errors += 1
+    print("ERROR: the top cell has no instances or no pin labels")
+
+if errors:
+    sys.exit(1)
+output.write(gds_path)
