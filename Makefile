@@ -59,5 +59,9 @@ four-state:
 
 test: mutants early check four-state
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Every stage to GDS, the whole sign-off, and our own checks on the final database.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb
+	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb
+	$(MAKE) check-floorplan four-state
