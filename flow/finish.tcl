@@ -72,31 +72,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # OUTPUTS
-# Written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# EXTRACTED TIMING
+# CONSTRAINTS AS BUILT
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 write_sdc $build/final.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/final.spef
-}
-
-utl::teeFileBegin $reports/final_summary.txt
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-foreach corner {ss ff} {
-    puts "worst hold $corner [format %.2f [worst_slack -min -corner $corner]]"
-}
-report_design_area
-utl::teeFileEnd
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/final_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/final_hold.txt

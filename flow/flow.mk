@@ -23,7 +23,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts route final gds views check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts route final gds views report check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -115,10 +115,8 @@ doc/images/routed.png: $(FLOW_BUILD)/final.odb
 	echo 'read_db $<; save_image -resolution 0.18 $(FLOW_IMAGE_OPTIONS) $@' > $(FLOW_BUILD)/routed_image.tcl
 	$(FLOW_IMAGE) $(FLOW_BUILD)/routed_image.tcl
 
-doc/images/routed_small.png: $(FLOW_BUILD)/final.odb
-	echo 'read_db $<; save_image -width 390 $(FLOW_IMAGE_OPTIONS) $@' > $(FLOW_BUILD)/routed_small_image.tcl
-	$(FLOW_IMAGE) $(FLOW_BUILD)/routed_small_image.tcl
-	test $$(stat -c %s $@) -lt 300000
+doc/images/routed_small.png: doc/images/routed.png flow/shrink_image.py
+	klayout -zz -r flow/shrink_image.py -rd in_png=$< -rd out_png=$@
 
 # GDS
 FLOW_GDS_INPUTS = $(FLOW_BUILD)/final.def flow/gds.py
@@ -132,6 +130,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash
 	klayout -zz -r flow/gds.py -rd in_def=$(FLOW_BUILD)/final.def -rd out_gds=$@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	grep -E '^(black box|instances)' $(FLOW_BUILD)/logs/gds.log
+
+# EXTRACTED TIMING OF THE FINAL DATABASE
+report: $(FLOW_BUILD)/final.odb
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/report.log flow/report.tcl
 
 # HAND-OFF VIEWS
 views: $(FLOW_BUILD)/views/rendezvous_engine_ss.lib $(FLOW_BUILD)/views/rendezvous_engine_ff.lib
