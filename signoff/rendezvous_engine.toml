@@ -2,9 +2,12 @@ include = "signoff/rendezvous_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -51,6 +54,33 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_bridge.request", "u_register_port.u_bridge.acknowledge"]
+reason = "four-phase request and acknowledge levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_sync.stage2"]
+reason = "the synchronized core reset, taken into reg_clk through a two-flop synchronizer so that pending requests end with reg_error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_bridge.held_write", "u_register_port.u_bridge.held_addr", "u_register_port.u_bridge.held_wdata"]
+to = ["u_register_port.u_bridge.cmd_write", "u_register_port.u_bridge.cmd_addr", "u_register_port.u_bridge.cmd_wdata"]
+reason = "request fields held stable in reg_clk while the request level is high, loaded in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_bridge.response_rdata", "u_register_port.u_bridge.response_error"]
+to = ["u_register_port.rdata_q", "u_register_port.error_q"]
+reason = "response held stable in clk while the acknowledge level is high, loaded in reg_clk only after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 23, and the interface specification ignores unlisted bits on write"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
