@@ -72,7 +72,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 global_connect
 write_db $build/grt.odb
 
-# A setup miss at global route only grows in detailed routing, so the stage stops here.
+# Detailed routing takes most of an hour, so a database that misses setup at global route stops here.
 set setup [worst_slack -max]
 if {$setup < -5.0} {
     error [format "setup misses by %.1f ps at global route" [expr {-$setup}]]
