@@ -251,7 +251,9 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as tall as wide, sized for 52% utilization of the
-scan netlist's standard cells plus the macros over the core. The macros take 10,146 um2
+scan netlist's standard cells plus the macros over the core. For the frozen RTL (W = 48)
+the floorplan script derives a die of 150.498 um by 237.600 um and a core of 146.178 um by
+233.280 um, from 7,635 um2 of scan-netlist cells and 10,146 um2 of macros (run flow-06). The macros take 10,146 um2
 (5 x 16.72 x 84.0, 8 x 8.36 x 33.6, 4 x 6.08 x 16.8 and 2 x 8.36 x 28.0). The floorplan
 script derives every coordinate from the die size and finds macros and ports by query.
 
