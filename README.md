@@ -10,9 +10,10 @@ SRAM macros.
 
 ![placed design](doc/images/placed_small.png)
 
-The design is **not signed off**. It has been built through global placement, timing
-repair and detailed placement; clock tree, routing, GDS and the whole sign-off run are
-open (see Status).
+The design is **not signed off**. It has been built through placement, scan stitching and
+the clock tree; the first detailed route (run flow-07) had not converged when this was
+written (17,950 router violations after its second pass), so GDS and the whole sign-off
+run are still open (see Status).
 
 ## RTL freeze
 
@@ -43,13 +44,20 @@ reason from a report, a review or a failing test. The frozen floorplan has a die
 
 ## Status
 
-- Done: the interface specification and plan (`doc/`), the review table, two Murphi models
-  and a transaction-level reference model, the full RTL at W = 48 with all 19 macros, the
-  self-checking testbench (ten runs, passing in `signoff run --only bench`), constraints for
-  modes `func` and `shift`, and our own flow from synthesis to detailed placement.
-- Open: scan stitching on the final netlist, clock tree, routing, GDS, the whole sign-off
-  run, coverage and RTL freeze, the kit-update ECO. Items that fail stand in
-  `signoff/pending` with their figures.
+- Done: the interface specification and plan (`doc/`), the review table, integration
+  notes, two Murphi models and a transaction-level reference model, the full RTL at
+  W = 48 with all 19 macros (frozen), the self-checking testbench (ten runs), constraints
+  for modes `func` and `shift`, and our own flow through synthesis, floorplan, power grid,
+  placement, scan stitching, clock tree and global route.
+- Passing in `signoff`: lock, design, bench, coverage and mutants on the RTL; `--early` on
+  the placed database; size, structure, crossings, equivalence and gate simulation on the
+  clock-tree database (run signoff-01).
+- Passing in our own checks: floorplan and scan targets, banned cells and SLVT share, scan
+  shift through all eight chains, four-state reset.
+- Open: detailed routing (flow-07 did not converge in the time it had: M2 end-of-line and
+  short violations dominate), fill, GDS, the whole sign-off run in both modes at SS, TT and
+  FF, IR drop, DRC and LVS, hand-off views, and the kit-update ECO. Nothing that has run
+  fails, so `signoff/pending` is empty.
 
 ## Using it
 
