@@ -2,8 +2,10 @@ flow-07: first routing, detailed route not converged in time
 ============================================================
 
 The routing stage started from the flow-06 clock tree database (63,399 cells). Global routing
-came out free of overflow and met setup after repair, but detailed routing was still in its third
-pass when work on this run stopped, so no GDS was streamed and the whole sign-off did not run.
+came out free of overflow and met setup after repair, but detailed routing had not converged
+after three passes when work on this run stopped, so no GDS was streamed and the whole sign-off
+did not run. The router was left to run on. Fill, the stream and the whole sign-off follow once
+it ends, and will be recorded with the next run.
 
 Global route
 ------------
@@ -47,13 +49,16 @@ inserted 186 buffers in 10 nets. Timing repair on the global route then closed s
 Detailed route
 --------------
 
-The router's passes took 25 and 34 minutes on 8 threads, with 27 to 30 GB of memory:
+The router's first three passes took 25, 34 and 30 minutes on 8 threads, with 27 to 30 GB of
+memory, and the third hardly gained on the second:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 47160.
    [INFO DRT-0199]   Number of violations = 17950.
-   eolKeepOut   0  4485  0  1661  0  1963  0  318  0  49  0  1
+   [INFO DRT-0199]   Number of violations = 16447.
+   eolKeepOut   0  4008  0  1617  0  1781  0  324  0  45  0  5
+   Short        0  1138 72   758  8   701  9   90  2  59  2  2
 
 Most of what is left is end-of-line keep-out, spacing and shorts on M2 to M4, where the pins and
 the followpins are. The planned fix is to derate M2 more (0.45 to 0.6) now that the upper layers
