@@ -106,3 +106,9 @@ router's DRC count at the end, fill, the GDS, extracted timing, IR drop and ever
 that needs the final database. The fill step and the stream were tried on the global-route
 database instead: fill left no row with a gap (1,845 rows), and the stream kept 962 pin labels
 with the four SRAM masters as empty cells.
+
+The detailed route was stopped in its fourth pass, because the third (16,447 violations)
+had barely improved on the second (17,950). End-of-line keep-out, spacing and shorts on M2
+to M4 make up most of what is left. The next run derates M2 more (0.45 to 0.6), now that the
+upper layers take the overflow, and judges the change by the router's first pass; if that
+is not enough, the placement density comes down.

@@ -11,8 +11,8 @@ SRAM macros.
 ![placed design](doc/images/placed_small.png)
 
 The design is **not signed off**. It has been built through placement, scan stitching and
-the clock tree; the first detailed route (run flow-07) had not converged when this was
-written (17,950 router violations after its second pass), so GDS and the whole sign-off
+the clock tree; the first detailed route (run flow-07) did not converge and was stopped
+(16,447 router violations after its third pass), so GDS and the whole sign-off
 run are still open (see Status).
 
 ## RTL freeze
