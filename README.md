@@ -19,7 +19,8 @@ run are still open (see Status).
 
 The RTL is frozen at commit 53b8809 (`rtl/` and `sim/`). All ten bench runs, coverage (100% of
 lines, 99.3% of branches), mutants (29 of 30 and 20 of 20), gate simulation and equivalence
-on the clock-tree netlist, structure and crossings pass on it. Later RTL changes need a
+on the clock-tree netlist, structure and crossings pass on it; the `rtl` comparison does
+not (see Status). Later RTL changes need a
 reason from a report, a review or a failing test. The frozen floorplan has a die of
 150.498 x 237.600 um and a core of 146.178 x 233.280 um.
 
