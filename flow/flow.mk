@@ -23,7 +23,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts route final gds views report check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts grt route final gds views report check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -31,6 +31,7 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb doc/images/routed.png doc/images/routed_small.png
 gds: $(FLOW_BUILD)/final.gds
@@ -89,8 +90,17 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_CTS_INPUTS) flow-force
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/cts.tcl
 
-# ROUTING
-FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl constraints/func.sdc
+# GLOBAL ROUTE AND REPAIR
+FLOW_GRT_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/grt.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/grt.hash: $(FLOW_GRT_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_GRT_INPUTS),)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/grt.log flow/grt.tcl
+
+# DETAILED ROUTE
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/grt.odb flow/common.tcl flow/route.tcl
 
 $(FLOW_BUILD)/route.hash: $(FLOW_ROUTE_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_ROUTE_INPUTS),)

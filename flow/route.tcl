@@ -1,86 +1,17 @@
 source flow/common.tcl
-read_db $build/cts.odb
+read_db $build/grt.odb
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set reports $build/reports
 
-# M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-
-# DESIGN REPAIR
-# Placement repaired the design with scan_en held, so its net still reaches every scan flop unbuffered.
-# It is buffered here on placement estimates. With global-route parasitics, every repeater would
-# send the whole net back through the router.
-estimate_parasitics -placement
-repair_design
-detailed_placement
-check_placement -verbose
-
-# GLOBAL ROUTE
-# With the stock 0.25 on every layer, M4 and M6 overflowed north of the centre while M6 and M7 stayed
-# under a quarter used. The supply straps already take a third of M6 and M7, so the upper layers are
-# derated less.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
-pin_access
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 50 -verbose
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-utl::teeFileBegin $reports/grt_before_repair.txt
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-utl::teeFileEnd
-
-# REPAIR ON GLOBAL ROUTE
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
-estimate_parasitics -global_routing
-
-# Hold buffers cost a few picoseconds of setup, which a last pass wins back.
-repair_timing -setup -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-
-utl::teeFileBegin $reports/grt_summary.txt
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-foreach corner {ss ff} {
-    puts "worst hold $corner [format %.2f [worst_slack -min -corner $corner]]"
-}
-report_design_area
-utl::teeFileEnd
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/grt_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/grt_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
-
-global_connect
-write_db $build/grt.odb
-
-# Detailed routing takes most of an hour, so a database that misses setup at global route stops here.
-set setup [worst_slack -max]
-if {$setup < -5.0} {
-    error [format "setup misses by %.1f ps at global route" [expr {-$setup}]]
+if {![grt::have_routes]} {
+    error "the global-route database holds no route guides"
 }
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 set violations [detailed_route_num_drvs]
 puts "router DRC violations: $violations"
@@ -91,6 +22,9 @@ if {$violations != 0} {
 if {![design_is_routed -verbose]} {
     error "some nets are not routed"
 }
+
+# The kit's technology LEF carries no antenna rules, so this reports the check rather than repairs.
+check_antennas -report_file $reports/route_antennas.txt
 report_design_area
 
 write_db $build/route.odb
