@@ -260,7 +260,7 @@ module rendezvous_engine #(
     .table_write        (plan_table_write),
     .table_segment      (plan_table_segment),
     .table_address      (plan_table_address),
-    .table_data         (plan_table_data)
+    .table_row          (plan_table_data)
   );
 
   stripe_table u_stripe_table (

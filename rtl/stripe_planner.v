@@ -38,7 +38,7 @@ module stripe_planner (
   output reg  [3:0]   table_write,
   output reg  [1:0]   table_segment,
   output reg  [7:0]   table_address,
-  output reg  [127:0] table_data
+  output wire [127:0] table_row
 );
 
   integer i;
@@ -231,6 +231,13 @@ module stripe_planner (
     else
       table_write <= 4'd0;
   end
+
+  // Slot 0 of a segment is issued before every write of that segment, so its state and padding
+  // are constants, as is the unused top bit. They are driven outside the staging register, which
+  // has no reset, so that they hold their value from the first cycle.
+  reg [127:0] table_data;
+
+  assign table_row = {1'b0, table_data[126:12], 8'd0, 2'b01, table_data[1:0]};
 
   always @(posedge clk) begin
     if (fire) begin
