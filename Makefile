@@ -59,9 +59,13 @@ four-state:
 
 test: mutants early check four-state
 
-# Every stage to GDS, the whole sign-off, and our own checks on the final database.
+# Every stage to GDS, the whole sign-off, our own checks on the final database and the hand-off
+# views. Each step runs even when one before it failed, and the target fails if any did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
-	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb
-	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb
-	$(MAKE) check-floorplan four-state
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
+	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
+	$(MAKE) check-floorplan four-state || status=1; \
+	$(MAKE) report views || status=1; \
+	exit $$status

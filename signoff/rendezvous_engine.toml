@@ -82,6 +82,12 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable field above bit 23, and the interface specification ignores unlisted bits on write"
 
+# The specification's record latency: a last stripe's completion at the east pins leaves the
+# west pins as a record within 8 cycles when nothing contends for the context macro.
+[[goal]]
+figure = "bench_max_record_latency_cycles"
+max = 8
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

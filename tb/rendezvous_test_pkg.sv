@@ -830,6 +830,7 @@ package rendezvous_test_pkg;
       end
       check_record_latency = 0;
       note($sformatf("longest record latency %0d cycles", max_record_latency));
+      $display("FIGURE record_latency_cycles %0d", max_record_latency);
       check_counters();
     endtask
 
