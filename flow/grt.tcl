@@ -23,8 +23,10 @@ check_placement -verbose
 # GLOBAL ROUTE
 # With the stock 0.25 on every layer, M4 and M6 overflowed north of the centre while M6 and M7 stayed
 # under a quarter used. The supply straps already take a third of M6 and M7, so the upper layers are
-# derated less.
-set_global_routing_layer_adjustment M2-M3 0.25
+# derated less. The first detailed route left most of its violations on M2 and M3, at 48% and 62%
+# use, while M6 and M7 carried 19% and 8%, so M2 and M3 give up more of their tracks.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 pin_access
@@ -40,6 +42,14 @@ report_worst_slack -min
 utl::teeFileEnd
 
 # REPAIR ON GLOBAL ROUTE
+# Placement estimates hid slew misses of up to 146 ps on nets of 10 to 92 loads, so the design is
+# repaired again on the routed lengths. scan_en is already buffered by then.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
