@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 -include model/model.mk
 -include tests/scan.mk
 
-.PHONY: four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
+.PHONY: port-clocks four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -51,6 +51,17 @@ check-cells-selftest: $(CELLS_DB)
 	grep -F 'FAIL banned fractional-drive cell' build/selftest/check_cells.log
 	@echo "check_cells rejects a banned master"
 
+# Clock arrival at the port registers and the macros against each clock's mean, one corner a session.
+CLOCKS_DB ?= build/flow/final.odb
+port-clocks: $(CLOCKS_DB)
+	mkdir -p build/flow/reports
+	for corner in ss ff; do \
+	    env CHECK_CORNER=$$corner CHECK_DB=$(CLOCKS_DB) CHECK_REPORT=build/flow/reports/port_clocks_$$corner.txt \
+	        openroad -exit -no_init scripts/port_clocks.tcl > build/flow/logs/port_clocks_$$corner.log 2>&1 \
+	        || { tail -5 build/flow/logs/port_clocks_$$corner.log; exit 1; }; \
+	    head -3 build/flow/reports/port_clocks_$$corner.txt; \
+	done
+
 # Icarus run of the RTL in which no control output may be unknown after reset, and the
 # case that leaves one undriven, which it must reject.
 four-state:
@@ -66,6 +77,6 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
-	$(MAKE) check-floorplan four-state || status=1; \
+	$(MAKE) check-floorplan four-state port-clocks || status=1; \
 	$(MAKE) report views || status=1; \
 	exit $$status
