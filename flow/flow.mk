@@ -17,9 +17,10 @@ FLOW_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
                 openroad -exit -no_init -threads $(FLOW_THREADS)
 
 # Each stage reruns only when the hash of its inputs changes: the .hash file is rewritten only then.
+# Only the contents are hashed, not the paths, so that another checkout of the same files reuses the build.
 define flow_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
