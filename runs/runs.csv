@@ -6,3 +6,4 @@ flow-04,2026-12-22,place,1.7,0.0,-12.4,0.10,,9579,65905,54.9
 flow-05,2026-12-22,cts,-2.7,-5.4,7.9,0.10,,10430,,57.3
 flow-06,2026-12-22,cts,0.6,0.0,6.3,0.10,,9138,63399,56.5
 flow-07,2026-12-22,route (detailed route not converged),0.2,0.0,10.0,0,16447,9216,63740,56.8
+flow-08,2026-12-22,route (timing on global-route estimates),0.4,0.0,5.2,0,0,9053,62876,56.3
