@@ -8,7 +8,7 @@ returns one 128-bit completion record per message. A rail that stalls or goes do
 fenced, and its outstanding stripes are reissued on the other rails. The block holds 19
 SRAM macros.
 
-![placed design](doc/images/placed_small.png)
+![routed design](doc/images/routed_small.png)
 
 The design is **not signed off**. It has been built through placement, scan stitching and
 the clock tree; the first detailed route (run flow-07) did not converge and was stopped
