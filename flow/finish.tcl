@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set reports $build/reports

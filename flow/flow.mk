@@ -24,7 +24,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts grt route final gds views report check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts grt route eco final gds views report check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -34,6 +34,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb doc/images/routed.png doc/images/routed_small.png
 gds: $(FLOW_BUILD)/final.gds
 
@@ -109,8 +110,17 @@ $(FLOW_BUILD)/route.hash: $(FLOW_ROUTE_INPUTS) flow-force
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
+# TIMING ECO ON EXTRACTED PARASITICS
+FLOW_ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/eco.hash: $(FLOW_ECO_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_ECO_INPUTS),)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
+
 # FILL AND HAND-OFF DATABASE
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/finish.tcl constraints/func.sdc
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/finish.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/final.hash: $(FLOW_FINAL_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_FINAL_INPUTS),)

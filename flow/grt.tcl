@@ -50,7 +50,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100
+# Extraction put the routed flow-08 paths 25 ps below their global-route estimate, and the kit
+# update will take more, so setup is repaired with a 40 ps margin.
+repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -58,7 +60,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 
 # Hold buffers cost a few picoseconds of setup, which a last pass wins back.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt

@@ -124,8 +124,21 @@ foreach members $chains {
         set old [$input getNet]
         $input connect $net
     } else {
+        # A tied port had no buffer from buffer_ports, and the last QN also feeds logic, so the
+        # port gets its own buffer, placed at the pin.
         set old $port_net
-        [$block findBTerm "scan_out\[$chain\]"] connect $net
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out${chain}_buffer"]
+        set output [odb::dbNet_create $block "scan_out${chain}_buffered"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $port connect $output
+        set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$pin xMin] + [$pin xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$pin yMin] + [$pin yMax]) / 2))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
     foreach iterm [$old getITerms] {
         if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -70,7 +70,7 @@ Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian packag
 |---|---|
 | `make test` | what CI runs: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan, cell and scan shift checks with their failing cases, and the four-state reset check |
 | `make bench` | the ten testbench runs in `signoff` |
-| `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow's stages into `build/flow/`, each redone only when its inputs' content changes |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow's stages into `build/flow/`, each redone only when its inputs' content changes |
 | `make check-floorplan`, `make check-cells`, `make scan-shift`, `make four-state` | our own checks, each with a `-selftest` or `--cases` run that must fail on a broken input |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make model-check` | the reference model's self-test and the freshness of `tb/vectors/` |
