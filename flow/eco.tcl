@@ -11,9 +11,17 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTED TIMING
-# The repair starts from the parasitics that sign-off extracts, with the same rules.
+# The repair starts from the parasitics that sign-off extracts, with the same rules. Extraction
+# annotates one corner, so both read its SPEF.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+proc extract_both_corners {file} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $file
+    foreach corner {ss ff} {
+        read_spef -corner $corner $file
+    }
+}
+extract_both_corners $build/eco_before.spef
 
 proc report_eco {file} {
     utl::teeFileBegin $file
@@ -37,6 +45,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The global router of this session gets the global-route stage's layer adjustments.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
@@ -64,7 +77,9 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# Routed wires fill the gcells that the incremental router sees, so a little overflow is left to
+# the detailed router, which is the judge of the result.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
     -droute_end_iter 64 -verbose 1
@@ -80,7 +95,7 @@ if {![design_is_routed -verbose]} {
 check_antennas -report_file $reports/eco_antennas.txt
 
 # EXTRACTED TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_both_corners $build/eco_after.spef
 report_eco $reports/eco_after.txt
 
 write_db $build/eco.odb
