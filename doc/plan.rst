@@ -283,6 +283,12 @@ Power and clock
 - VDD and VSS: M1 and M2 followpins, M5 and M6 straps over the core and over the macros
   (whose supply pins are on M4), M8 and M9 straps across the block with the block's supply
   pins on M9. Signals and clocks route on M2 to M7.
+- Each net has an M5 and an M6 strap every 5.4 um over the cells, an M8 strap (1.6 um) every
+  5.4 um and an M9 strap (1.6 um) every 20 um. Over each macro the M5 straps come every
+  1.08 um, so that a 6 um command FIFO gets several vias on each of its M4 supply bars.
+  With one M5 strap per bar, the command FIFOs dropped 4.2% (run signoff-02).
+- The M5 to M8 via stacks have at most four rows of cuts, because a stack as wide as the M8
+  strap leaves an M6 landing taller than M6 allows.
 - Static IR drop within 3% of the supply on each net, with the macros taken at 3.0 mW per
   256x128, 1.5 mW per 128x64 and 0.6 mW per 32x46 and 64x64, 30.6 mW in all. At chip level
   the drop of this block adds to the drop above it, so the 3% is this block's share.

@@ -51,9 +51,27 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Rebuffering builds its trees from each net's global route, and a fresh session lacks some of
+# them (RSZ-0074 on a 31-pin net of flow-09), so setup is repaired by sizing, Vt and pin swaps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 5
+
+# Cells that kept their master and place are locked while the new and resized ones are legalized,
+# so that the fewest nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set touched [dict create]
