@@ -1,9 +1,9 @@
 source flow/common.tcl
 read_db $build/route.odb
 source $platform/setRC.tcl
-set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set db [ord::get_db]
 set reports $build/reports
 
 set ::clock_tree_built 1
@@ -37,83 +37,68 @@ proc report_eco {file} {
 }
 report_eco $reports/eco_before.txt
 
-# REPAIR
-# Cells that the repair adds, resizes or moves lose their wires, and only those nets are routed
-# again. The margins cover nets whose new wires are estimated until they are routed.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# VT SWAP
+# repair_timing cannot run here. Its moves build trees from global routes, which a session that
+# opens a routed database holds incomplete (RSZ-0074), and without the incremental router it
+# crashes on the first change. The ECO therefore only swaps logic cells on the paths within the
+# margin to their SLVT twins, which have the same layout apart from the implant, so no cell moves
+# and no wire changes. Flops keep their Vt (the kit update bans SLVT flops), and so do clock cells.
+set margin 20.0
 
-# The global router of this session gets the global-route stage's layer adjustments.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.10
+# Every swap is reported to the global router, which crashes unless its incremental mode is on.
+# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
 global_route -start_incremental
-
-# Rebuffering builds its trees from each net's global route, and a fresh session lacks some of
-# them (RSZ-0074 on a 31-pin net of flow-09), so setup is repaired by sizing, Vt and pin swaps.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 5
-
-# Cells that kept their master and place are locked while the new and resized ones are legalized,
-# so that the fewest nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+set swaps [open $reports/eco_swaps.txt w]
+for {set pass 1} {$pass <= 8} {incr pass} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} continue
+            if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} continue
+            set on_clock 0
+            foreach pin_term [$inst getITerms] {
+                set net [$pin_term getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+            if {$on_clock} continue
+            set twin [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} continue
+            if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+                error "[$twin getName] differs in size from [$master getName]"
+            }
+            $inst swapMaster $twin
+            puts $swaps "[$inst getName] [$master getName] [$twin getName]"
+            incr count
         }
     }
+    puts [format "VT swap pass %d: %d cells, worst setup %.2f ps, worst hold %.2f ps" \
+              $pass $count [worst_slack -max] [worst_slack -min]]
+    if {$count == 0} break
 }
-puts "ECO: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-# Routed wires fill the gcells that the incremental router sees, so a little overflow is left to
-# the detailed router, which is the judge of the result.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+close $swaps
 
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router DRC violations: $violations"
-if {$violations != 0} {
-    write_db $build/eco_failed.odb
-    error "the ECO route left $violations DRC violations"
-}
 if {![design_is_routed -verbose]} {
     error "some nets are not routed"
 }
-check_antennas -report_file $reports/eco_antennas.txt
 
 # EXTRACTED TIMING AFTER THE ECO
 extract_both_corners $build/eco_after.spef
 report_eco $reports/eco_after.txt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.txt
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+    write_db $build/eco_failed.odb
+    error [format "after the ECO, setup %.2f ps and hold %.2f ps" $setup $hold]
+}
 
 write_db $build/eco.odb
