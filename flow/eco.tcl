@@ -11,17 +11,11 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTED TIMING
-# The repair starts from the parasitics that sign-off extracts, with the same rules. Extraction
-# annotates one corner, so both read its SPEF.
-define_process_corner -ext_model_index 0 X
-proc extract_both_corners {file} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $file
-    foreach corner {ss ff} {
-        read_spef -corner $corner $file
-    }
+# The repair starts from the parasitics that sign-off extracts, with the same rules, written by a
+# session of their own. Extraction annotates one corner, so both read the SPEF.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route.spef
 }
-extract_both_corners $build/eco_before.spef
 
 proc report_eco {file} {
     utl::teeFileBegin $file
@@ -89,16 +83,22 @@ if {![design_is_routed -verbose]} {
 }
 
 # EXTRACTED TIMING AFTER THE ECO
-extract_both_corners $build/eco_after.spef
+# The database is written before this extraction, which would drop the router's patches.
+write_db $build/eco_unchecked.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/eco_after.spef
+}
 report_eco $reports/eco_after.txt
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {$setup < 0 || $hold < 0} {
-    write_db $build/eco_failed.odb
     error [format "after the ECO, setup %.2f ps and hold %.2f ps" $setup $hold]
 }
-
-write_db $build/eco.odb
+file rename -force $build/eco_unchecked.odb $build/eco.odb

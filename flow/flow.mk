@@ -111,7 +111,16 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
 # TIMING ECO ON EXTRACTED PARASITICS
-FLOW_ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl constraints/func.sdc
+FLOW_SPEF_INPUTS = $(FLOW_BUILD)/route.odb flow/extract.tcl
+
+$(FLOW_BUILD)/route_spef.hash: $(FLOW_SPEF_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_SPEF_INPUTS),)
+
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route_spef.hash
+	env EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$@ \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route_spef.log flow/extract.tcl
+
+FLOW_ECO_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/common.tcl flow/eco.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_ECO_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_ECO_INPUTS),)

@@ -29,8 +29,74 @@ for path in lefs:
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
+# SEGMENT EXTENSIONS
+# KLayout gives a run of DEF points one end extension, taken from its last point. A point with an
+# explicit extension after a segment of the same run then cuts off that segment's default
+# extension, and a few nanometres of metal are lost. Such a point starts a new wire from the point
+# before it, so that every segment keeps its own extensions.
+def split_runs(nets):
+    out = []
+    splits = 0
+    in_route = False
+    layer = None
+    taper = False
+    run = 0
+    last = [None, None]
+    tokens = re.findall(r"\(|\)|[^\s()]+", nets)
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token == "(" and in_route:
+            end = tokens.index(")", i)
+            values = tokens[i + 1:end]
+            x = last[0] if values[0] == "*" else values[0]
+            y = last[1] if values[1] == "*" else values[1]
+            if len(values) == 3 and run >= 2:
+                out += ["NEW", layer] + (["TAPER"] if taper else []) + ["(", last[0], last[1], ")"]
+                splits += 1
+                run = 1
+            out += ["("] + values + [")"]
+            last = [x, y]
+            run += 1
+            i = end + 1
+            continue
+        out.append(token)
+        if token in ("ROUTED", "FIXED", "COVER", "NEW"):
+            in_route = True
+            layer = tokens[i + 1]
+            out.append(layer)
+            taper = False
+            run = 0
+            i += 2
+            continue
+        if token == ";":
+            out.append("\n")
+            in_route = False
+        elif token == "+":
+            in_route = False
+        elif in_route and token == "TAPER":
+            taper = True
+        elif in_route and re.match(r"VIA(\d)(\d)", token):
+            bottom, top_metal = re.match(r"VIA(\d)(\d)", token).groups()
+            layer = f"M{top_metal}" if layer == f"M{bottom}" else f"M{bottom}"
+            run = 1
+        elif in_route and not re.match(r"M\d$", token):
+            sys.exit(f"unexpected token {token} in a route")
+        i += 1
+    return " ".join(out).replace(" \n ", "\n"), splits
+
+with open(def_path) as source:
+    text = source.read()
+start = text.index("\nNETS ")
+end = text.index("\nEND NETS", start)
+nets, splits = split_runs(text[start:end])
+split_path = os.path.splitext(gds_path)[0] + "_stream.def"
+with open(split_path, "w") as target:
+    target.write(text[:start] + "\n" + nets + text[end:])
+print(f"wires split at an explicit extension: {splits}")
+
 layout = pya.Layout()
-layout.read(def_path, options)
+layout.read(split_path, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"{def_path} has no cell {top_name}")

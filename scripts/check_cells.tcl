@@ -25,7 +25,6 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
     if {[regexp {x[0-9]*p[0-9]+} $name] || [regexp {^FILLERxp} $name]} {
         incr banned
         if {$banned <= 10} { fail "banned fractional-drive cell [$inst getName] ($name)" }
@@ -34,6 +33,11 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $name] && $sequential} {
         incr banned
         if {$banned <= 10} { fail "banned SLVT sequential cell [$inst getName] ($name)" }
+    }
+    # Fill that finish.tcl places is no logic and leaves utilization out; taps and end caps count.
+    set fill [expr {[regexp {^(FILLER|TAPCELL_WITH_FILLER)} $name] && [string match FILLER_* [$inst getName]]}]
+    if {!$fill} {
+        set cell_area [expr {$cell_area + $area}]
     }
     if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
     incr cells
