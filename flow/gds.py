@@ -1,6 +1,5 @@
 import os
 import re
-import sys
 
 import pya
 
@@ -23,9 +22,10 @@ options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
 lefs += [os.path.join(platform, "lef", f"{name}.lef") for name in macros]
+# klayout -zz ends with status 0 after sys.exit, so every error here is raised instead.
 for path in lefs:
     if not os.path.isfile(path):
-        sys.exit(f"missing LEF {path}")
+        raise RuntimeError(f"missing LEF {path}")
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -60,6 +60,12 @@ def split_runs(nets):
             run += 1
             i = end + 1
             continue
+        if token == "RECT" and in_route:
+            # A patch, relative to the last point, which the run goes on from.
+            end = tokens.index(")", i)
+            out += tokens[i:end + 1]
+            i = end + 1
+            continue
         out.append(token)
         if token in ("ROUTED", "FIXED", "COVER", "NEW"):
             in_route = True
@@ -81,7 +87,7 @@ def split_runs(nets):
             layer = f"M{top_metal}" if layer == f"M{bottom}" else f"M{bottom}"
             run = 1
         elif in_route and not re.match(r"M\d$", token):
-            sys.exit(f"unexpected token {token} in a route")
+            raise RuntimeError(f"unexpected token {token} in a route")
         i += 1
     return " ".join(out).replace(" \n ", "\n"), splits
 
@@ -99,7 +105,7 @@ layout = pya.Layout()
 layout.read(split_path, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"{def_path} has no cell {top_name}")
+    raise RuntimeError(f"{def_path} has no cell {top_name}")
 
 # CELL LAYOUTS
 # Cells made from the LEF are emptied and filled from the kit's GDS, except the vias the DEF reader
@@ -139,5 +145,5 @@ if instances == 0 or labels == 0:
     print("ERROR: the top cell has no instances or no pin labels")
 
 if errors:
-    sys.exit(1)
+    raise RuntimeError(f"{errors} errors in the stream")
 output.write(gds_path)

@@ -17,6 +17,13 @@ unset_case_analysis [get_ports scan_en]
 # send the whole net back through the router.
 estimate_parasitics -placement
 repair_design
+
+# test_mode is held by case analysis in both modes, so repair leaves its net alone, although it
+# runs from the south edge to the register port's reset synchronizer at the north edge (414 ps of
+# slew at SS in flow-10). It is freed for one more repair, and held again for timing.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
