@@ -31,7 +31,9 @@ What failed
 
   The DEF has wires such as ``VIA23 ( 118560 * ) ( 118557 * 0 )``: a segment with the default
   extension followed by a 3 nm one with none. KLayout's DEF reader gives the whole run the
-  last point's extension, so the first segment loses its own (118.551 to 118.557 um).
+  last point's extension, so the first segment loses its own (118.551 to 118.557 um). The
+  DEF of an unextracted database has no such run (no split was needed on the flow-10
+  route), so these runs are the extraction's rewrite of the wires as well.
 - Slew. One pin is over the 320 ps limit in every mode and corner, 414 ps at SS:
 
   .. code-block:: text
@@ -49,8 +51,8 @@ Fixes
 - Extraction for the ECO runs in a stage of its own (``route.spef``), and the ECO stage
   writes its database before its last extraction.
 - The stream step splits a DEF run before a point with its own extension, so that every
-  segment keeps its extensions (479 splits in flow-10). A scratch run of ``--only lvs`` on the
-  new GDS passed (7 of 7).
+  segment keeps its extensions (479 splits on this DEF). A scratch run of ``--only lvs`` on
+  the new GDS passed (7 of 7). It stays as a guard, and passes the router's patches through.
 - The ECO stage buffers a single-load net over the slew limit every 70 um of its span and
   routes the new nets in detail.
 - Our own check of cells counted the fill on the final database into utilization (89.3%). It
