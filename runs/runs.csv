@@ -8,3 +8,5 @@ flow-06,2026-12-22,cts,0.6,0.0,6.3,0.10,,9138,63399,56.5
 flow-07,2026-12-22,route (detailed route not converged),0.2,0.0,10.0,0,16447,9216,63740,56.8
 flow-08,2026-12-22,route (timing on global-route estimates),0.4,0.0,5.2,0,0,9053,62876,56.3
 flow-09,2026-12-22,route (ECO stopped on RSZ-0074; timing extracted),-26.8,-66.0,2.4,0,0,9049,62808,56.3
+flow-10,2026-12-22,final (Vt-swap ECO; timing extracted),23.8,0.0,2.4,0,0,9049,62808,56.2
+flow-11,2026-12-22,final (Vt-swap ECO; timing extracted),22.1,0.0,2.3,0,0,9057,62913,56.3
