@@ -64,6 +64,6 @@ the database. Extracted setup at SS was 2.0 ps short before it, and one pass of 
      - 16.5%
      - 16.4%
 
-The same global-route estimates gave 25 ps less setup after extraction in flow-10 than in
-flow-11 on the same merge paths, so the detailed router's choices on those few long nets
-decide most of the gap. The whole sign-off of this database is run signoff-05.
+With nearly the same global-route estimates, extraction before the ECO gave 25 ps more setup
+in flow-11 than in flow-10. Where the difference arises was not investigated. The whole
+sign-off of this database is run signoff-05.
