@@ -3,16 +3,16 @@ rendezvous_engine,bench_completion_stall_cycles,0
 rendezvous_engine,bench_cycles,7781
 rendezvous_engine,bench_record_latency_cycles,7
 rendezvous_engine,bench_stripe_rate_pct,100
-rendezvous_engine,cell_area_um2,8841.75
+rendezvous_engine,cell_area_um2,8850.25
 rendezvous_engine,core_area_um2,34125.6
 rendezvous_engine,die_area_um2,35784
 rendezvous_engine,excepted_endpoints,3570
 rendezvous_engine,exceptions,16
-rendezvous_engine,hold_slack_ns,0.004376
+rendezvous_engine,hold_slack_ns,0.002765
 rendezvous_engine,max_delays_ns,11.2047
 rendezvous_engine,period_ns,1.2047
-rendezvous_engine,power_mw,126.448
-rendezvous_engine,setup_slack_ns,0.02379
+rendezvous_engine,power_mw,126.447
+rendezvous_engine,setup_slack_ns,0.022056
 rendezvous_engine,synth_cells,56786
 rendezvous_engine,timed_endpoints,38188
-rendezvous_engine,wire_length_um,669246
+rendezvous_engine,wire_length_um,669245
