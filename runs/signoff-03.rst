@@ -53,8 +53,12 @@ Fixes
 - The stream step splits a DEF run before a point with its own extension, so that every
   segment keeps its extensions (479 splits on this DEF). A scratch run of ``--only lvs`` on
   the new GDS passed (7 of 7). It stays as a guard, and passes the router's patches through.
-- The ECO stage buffers a single-load net over the slew limit every 70 um of its span and
-  routes the new nets in detail.
+- The slew. The ECO stage was first given a step that put a buffer every 70 um on a
+  single-load net over the limit (three on ``test_mode``) and routed the changed nets in
+  detail. Ending the incremental global route removed the wires of more nets than the
+  buffers' (3,400 um of M2), and the detailed router then stood at 394 and 357 violations
+  after two passes of 10 minutes each, 356 of them M1 and M2 spacing, so it was stopped. The
+  repair moved to the global-route stage instead (run flow-11).
 - Our own check of cells counted the fill on the final database into utilization (89.3%). It
   now leaves fill out and reads 56.2%.
 
