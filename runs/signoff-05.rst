@@ -56,8 +56,11 @@ Notes from the run that limit these figures:
 Our own checks on the same database passed: banned cells (none), SLVT share 16.4%,
 utilization 56.3% (fill left out), the scan shift through all eight chains and its
 broken-chain case, the floorplan check and its wrong-edge case, and four-state reset and its
-undriven case. ``make port-clocks`` gave a mean ``clk`` arrival (insertion delay from the
-clock port) of 201.6 ps at SS and 119.0 ps at FF over 8,439 registers, put the 1,383 port
+undriven case. ``make port-clocks`` gave a mean ``clk`` arrival (the mean of early and late)
+of 201.6 ps at SS and 119.0 ps at FF over 8,439 registers. The sign-off puts the mean at the
+port registers at 334.5 ps at SS; why the two differ by about 140 ps was not investigated,
+so our script's absolute figures are not to be used for the top's balancing until it is.
+The script put the 1,383 port
 registers from 21.6 ps ahead to 2.1 ps behind that mean at SS, and the macro clock pins 15 to 24 ps ahead of it at
 FF: five at 23 to 24 ps, thirteen at 15 to 16 ps, and the second progress bank of rail 0 at
 58 ps. The plan's designed offset is 20 to 30 ps, so thirteen macros come about 5 ps short of
