@@ -77,6 +77,10 @@ that involve the macros are estimates.
   segment 0's copy is read from, so no test can observe it.
 - Weakness: the macro clock pins arrive 15 to 24 ps ahead of the mean `clk` arrival at FF,
   and one bank 58 ps ahead, against the plan's 20 to 30 ps (run signoff-05). Hold passes.
+- Weakness: `make port-clocks` puts the mean `clk` arrival at 201.6 ps at SS, where the
+  sign-off puts it at 334.5 ps at the port registers (run signoff-05). Its offsets between
+  registers agree in size with the sign-off's port skew, but its absolute arrival is not
+  explained yet.
 - Open: the kit-update ECO.
 
 ## Using it
