@@ -78,9 +78,9 @@ that involve the macros are estimates.
 - Weakness: the macro clock pins arrive 15 to 24 ps ahead of the mean `clk` arrival at FF,
   and one bank 58 ps ahead, against the plan's 20 to 30 ps (run signoff-05). Hold passes.
 - Weakness: `make port-clocks` puts the mean `clk` arrival at 201.6 ps at SS, where the
-  sign-off puts it at 334.5 ps at the port registers (run signoff-05). Its offsets between
-  registers agree in size with the sign-off's port skew, but its absolute arrival is not
-  explained yet.
+  sign-off puts it at 334.5 ps at the port registers, and its largest port-register offset
+  is 21.6 ps where the sign-off reads a port skew of 38.6 ps (run signoff-05). The
+  difference is not explained yet, so the script's figures are not used for sign-off.
 - Open: the kit-update ECO.
 
 ## Using it
