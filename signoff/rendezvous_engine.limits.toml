@@ -88,3 +88,8 @@ min = 95
 [[goal]]
 figure = "bench_completion_stall_cycles"
 max = 0
+
+# Outline frozen with the RTL: 52% starting utilization of cells and macros, 1.6 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 35800
