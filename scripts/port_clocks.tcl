@@ -35,8 +35,17 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    set rules $platform/rcx_patterns.rules
+    if {[info exists ::env(CHECK_RULES)]} {
+        set rules $::env(CHECK_RULES)
+    }
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
+
+    # Extraction alone annotates nothing in the timer, so every wire would count as zero.
+    set spef [file rootname $report_file].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
@@ -69,10 +78,21 @@ if {[dict size $port_registers] == 0} {
     error "no register found on a port path"
 }
 
+# BOUNDS
+# Port registers within 5% of the period of the mean, or 30 ps where that is more, as sign-off
+# bounds port skew on this kit. The SRAM clock pins are tapped 20 to 30 ps ahead of the mean at FF.
+set skew_share 0.05
+set skew_floor 30.0
+set macro_window {-30.0 -20.0}
+set failures {}
+
 # ARRIVALS
 # The clock arrival of every register, as the SDC's mean is taken: the mean of early and late.
 set report [open $report_file w]
 puts $report "database $database, corner $corner, $parasitics"
+if {$routed} {
+    puts $report "extraction rules $rules"
+}
 foreach clock {clk reg_clk} {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict exists $means $corner]} {
@@ -90,27 +110,45 @@ foreach clock {clk reg_clk} {
     set offsets [lsort -real -index 0 $offsets]
     puts $report [format "%s: %d registers, mean arrival %.1f ps" $clock [dict size $pins] $mean]
     if {![llength $offsets]} {
-        puts $report "  no port register"
+        lappend failures "$clock reaches no port register"
         continue
     }
     lassign [lindex $offsets 0] earliest
     lassign [lindex $offsets end] latest
-    puts $report [format "  %d port registers from %+.1f to %+.1f ps of the mean" [llength $offsets] $earliest $latest]
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {max($skew_share * $period, $skew_floor)}]
+    set skew [expr {max(-$earliest, $latest)}]
+    puts $report [format "  %d port registers from %+.1f to %+.1f ps of the mean, port skew %.1f ps (limit %.1f)" \
+        [llength $offsets] $earliest $latest $skew $limit]
+    if {$skew > $limit} {
+        lappend failures [format "%s port skew %.1f ps over %.1f ps" $clock $skew $limit]
+    }
     foreach entry [concat [lrange $offsets 0 4] [lrange $offsets end-4 end]] {
         lassign $entry offset pin_name port
         puts $report [format "    %+7.1f ps  %-60s %s" $offset $pin_name $port]
     }
 
-
-    # Macro clock pins, against the same mean.
+    # Macro clock pins, against the same mean
     foreach inst [get_cells -hierarchical *] {
         if {[get_property $inst ref_name] ni $macro_masters} continue
         foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
             set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
             if {![dict exists $arrivals $clock $corner]} continue
             set offset [expr {[dict get $arrivals $clock $corner] * 1e12 - $mean}]
-            puts $report [format "    %+7.1f ps  %s" $offset [get_full_name $clock_pin]]
+            set mark ""
+            lassign $macro_window low high
+            if {$corner eq "ff" && ($offset < $low || $offset > $high)} {
+                set mark "  outside $low to $high"
+                lappend failures [format "%s at %+.1f ps of the mean" [get_full_name $clock_pin] $offset]
+            }
+            puts $report [format "    %+7.1f ps  %s%s" $offset [get_full_name $clock_pin] $mark]
         }
     }
 }
+foreach failure $failures {
+    puts $report "FAIL $failure"
+}
 close $report
+if {[llength $failures]} {
+    error "[llength $failures] clock arrivals out of bounds at $corner, first: [lindex $failures 0]"
+}
