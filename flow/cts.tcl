@@ -96,75 +96,149 @@ foreach net [$block getNets] {
 }
 
 # Each SRAM gets its own clock buffer beside its clock pins, because two 25 fF pins would slow a
-# leaf net and its flops. The buffer takes its input two buffer stages above the nearest ungated
-# leaf. With the SRAM's own buffer and its 50 fF load, the pins then see the clock about one stage
-# ahead of the flops around them.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+# leaf net and its flops. The buffer's input goes to the ungated tree net nearby whose arrival,
+# plus the buffer's own delay, puts the pins nearest the middle of the window. Up to three more
+# passes take the buffer delay as measured with its wire and load, and move the input where the
+# pins miss the aim by more than 4 ps. The one structural rule that this replaced (two levels
+# above the nearest leaf) hung one bank on a first-level trunk net, 92 ps ahead in flow-11.
+set window_low 20.0
+set window_high 30.0
+# Routed arrivals at these pins came out 0 to 11 ps earlier against the mean than their placement
+# estimates in flow-11, so the estimate aims 4 ps below the middle of the window.
+set target [expr {$mean - ($window_low + $window_high) / 2 + 4.0}]
+
+# A tap's distance is to the nearest pin on its net, since the router joins the new branch there.
+# The search widens only where no nearby net comes within 6 ps of the arrival wanted, because a
+# long branch loads the tap net and is estimated less well.
+proc pick_tap {taps box arrival_wanted} {
+    set best ""
+    foreach reach {40000 80000 120000} {
+        set best_error 1e12
+        foreach tap $taps {
+            lassign $tap net time driver
+            set distance 1e12
+            foreach iterm [$net getITerms] {
+                set pin_box [[$iterm getInst] getBBox]
+                set distance [expr {min($distance, abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin]))}]
+            }
+            if {$distance > $reach} continue
+            set error [expr {abs($time - $arrival_wanted) + 0.05 * $distance / 1000.0}]
+            if {$error < $best_error} {
+                set best $tap
+                set best_error $error
+            }
         }
+        if {$best_error < 6.0} break
     }
-    return ""
+    return $best
 }
 
-set leaves [lmap tap $taps {
-    lassign $tap net time driver
-    expr {[string match clkbuf_leaf* [$driver getName]] ? $driver : [continue]}
-}]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_clocks {}
 foreach iterm $macro_clocks {
     dict lappend sram_clocks [$iterm getInst] $iterm
 }
+set buffer_delay 20.0
+set sram_taps {}
 dict for {inst pins} $sram_clocks {
     set box [[lindex $pins 0] getBBox]
-    set nearest ""
-    set nearest_distance 1e12
-    foreach leaf $leaves {
-        set leaf_box [$leaf getBBox]
-        set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
+    set tap [pick_tap $taps $box [expr {$target - $buffer_delay}]]
+    if {$tap eq ""} {
+        error "no ungated clock net within 120 um of [$inst getName]"
     }
-    dict set nearest_leaf $inst $nearest
-    set parent [driver_of [[$nearest findITerm A] getNet]]
-    set grandparent [driver_of [[$parent findITerm A] getNet]]
-    set tap [[$grandparent findITerm A] getNet]
-
     set name [$inst getName]
     set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $tap
+    [$buffer findITerm A] connect [lindex $tap 0]
     foreach iterm $pins {
         $iterm connect $net
     }
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    dict set sram_taps $inst $tap
 }
 estimate_parasitics -placement
 report_wns
 
-# Arrival at the SRAM clock pins against the flops on the nearest leaf
-set report [open $build/reports/cts_sram_clocks.txt w]
+# Reading a path does not bring the timing up to date after a change, so a slack query comes first.
+proc sram_arrival {pins} {
+    sta::worst_slack_cmd max
+    set iterm [lindex $pins 0]
+    fast_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    dict for {inst pins} $sram_clocks {
+        set offset [expr {$mean - [sram_arrival $pins]}]
+        if {abs($mean - $offset - $target) <= 4.0} continue
+        lassign [dict get $sram_taps $inst] tap_net tap_time
+        set measured_delay [expr {[sram_arrival $pins] - $tap_time}]
+        set tap [pick_tap $taps [[lindex $pins 0] getBBox] [expr {$target - $measured_delay}]]
+        if {[lindex $tap 0] eq $tap_net} continue
+        set buffer [$block findInst [$inst getName]_clock_buffer]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $tap 0]
+        puts [format "pass %d: %s moved from %s to %s, %.1f ps ahead before" $pass [$inst getName] \
+            [[lindex [dict get $sram_taps $inst] 2] getName] [[lindex $tap 2] getName] $offset]
+        dict set sram_taps $inst $tap
+        incr moved
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+    report_wns
+}
+
+# The tree's levels lie 18 to 28 ps apart, which is more than the window, so the buffer's drive
+# takes up the rest. A new size changes the parasitics of both its nets, so every buffer takes
+# each size in turn under a fresh estimate, and then keeps the one nearest the target.
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set size_arrivals {}
+foreach size $buffer_sizes {
+    dict for {inst pins} $sram_clocks {
+        [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {inst pins} $sram_clocks {
+        dict set size_arrivals $inst $size [sram_arrival $pins]
+    }
+}
 dict for {inst pins} $sram_clocks {
-    set name [$inst getName]/[[[lindex $pins 0] getMTerm] getName]
-    set local {}
-    foreach iterm [[[[dict get $nearest_leaf $inst] findITerm Y] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend local [fast_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+    set best ""
+    set best_error 1e12
+    dict for {size arrival} [dict get $size_arrivals $inst] {
+        set error [expr {abs($arrival - $target)}]
+        if {$error < $best_error} {
+            set best $size
+            set best_error $error
         }
     }
-    set flops [expr {[tcl::mathop::+ {*}$local] / [llength $local]}]
-    set line [format "%-48s %6.1f ps ahead of its leaf's flops, %6.1f ps of the mean" $name \
-        [expr {$flops - [fast_arrival [get_pins $name]]}] [expr {$mean - [fast_arrival [get_pins $name]]}]]
+    [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $best]
+}
+estimate_parasitics -placement
+report_wns
+
+# Arrival at the SRAM clock pins against the mean and the nearest flops
+set report [open $build/reports/cts_sram_clocks.txt w]
+puts $report [format "mean clk arrival at the flops, fast corner, placement estimates: %.1f ps" $mean]
+set outside 0
+dict for {inst pins} $sram_clocks {
+    set name [$inst getName]/[[[lindex $pins 0] getMTerm] getName]
+    lassign [dict get $sram_taps $inst] tap_net tap_time tap_driver
+    set arrival [sram_arrival $pins]
+    set offset [expr {$mean - $arrival}]
+    if {$offset < $window_low || $offset > $window_high} {
+        incr outside
+    }
+    set line [format "%-48s %6.1f ps ahead of the mean, tap %s at %.1f ps, %s" $name $offset \
+        [$tap_driver getName] $tap_time [[[$block findInst [$inst getName]_clock_buffer] getMaster] getName]]
     puts $line
     puts $report $line
 }
 close $report
+puts "SRAM clock pins outside $window_low to $window_high ps ahead: $outside"
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
