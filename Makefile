@@ -7,10 +7,11 @@ THREADS ?= 8
 export TMPDIR ?= /tmp
 
 -include flow/flow.mk
+-include eco/eco.mk
 -include model/model.mk
 -include tests/scan.mk
 
-.PHONY: port-clocks four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
+.PHONY: views views-base views-eco port-clocks port-clocks-selftest four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -53,14 +54,56 @@ check-cells-selftest: $(CELLS_DB)
 
 # Clock arrival at the port registers and the macros against each clock's mean, one corner a session.
 CLOCKS_DB ?= build/flow/final.odb
+CLOCKS_REPORTS ?= build/flow/reports
+CLOCKS_RULES ?=
 port-clocks: $(CLOCKS_DB)
-	mkdir -p build/flow/reports
+	mkdir -p $(CLOCKS_REPORTS)
+	status=0; \
 	for corner in ss ff; do \
-	    env CHECK_CORNER=$$corner CHECK_DB=$(CLOCKS_DB) CHECK_REPORT=build/flow/reports/port_clocks_$$corner.txt \
-	        openroad -exit -no_init scripts/port_clocks.tcl > build/flow/logs/port_clocks_$$corner.log 2>&1 \
-	        || { tail -5 build/flow/logs/port_clocks_$$corner.log; exit 1; }; \
-	    head -3 build/flow/reports/port_clocks_$$corner.txt; \
-	done
+	    env CHECK_CORNER=$$corner CHECK_DB=$(CLOCKS_DB) CHECK_REPORT=$(CLOCKS_REPORTS)/port_clocks_$$corner.txt \
+	        $(if $(CLOCKS_RULES),CHECK_RULES=$(CLOCKS_RULES)) \
+	        openroad -exit -no_init scripts/port_clocks.tcl > $(CLOCKS_REPORTS)/port_clocks_$$corner.log 2>&1 \
+	        || { tail -3 $(CLOCKS_REPORTS)/port_clocks_$$corner.log; status=1; }; \
+	    head -4 $(CLOCKS_REPORTS)/port_clocks_$$corner.txt; \
+	done; \
+	exit $$status
+
+# One SRAM clocked from the root of the tree must fail the macro window.
+port-clocks-selftest: $(CLOCKS_DB)
+	mkdir -p build/selftest
+	env IN_DB=$(CLOCKS_DB) OUT_DB=build/selftest/macro_on_root.odb openroad -exit -no_init tests/cases/port_clocks_macro_on_root.tcl
+	if env CHECK_CORNER=ff CHECK_DB=build/selftest/macro_on_root.odb CHECK_REPORT=build/selftest/port_clocks_ff.txt \
+	    openroad -exit -no_init scripts/port_clocks.tcl > build/selftest/port_clocks.log 2>&1; then \
+	    echo "port_clocks passed an SRAM clocked from the root"; exit 1; fi
+	grep -F 'FAIL u_stripe_table.u_ram0.u_macro/clk at' build/selftest/port_clocks_ff.txt
+	@echo "port_clocks rejects an SRAM clocked from the root"
+
+# HAND-OFF VIEWS
+# For the base and the ECO: GDS, LEF, netlist, Liberty and SPEF at each corner, one corner a session,
+# and the SDC of each mode.
+define view_rules
+$(1)/rendezvous_engine_%.lib: $(2) flow/views.tcl constraints/func.sdc $(3)
+	mkdir -p $(1)
+	env VIEW_CORNER=$$* VIEW_DB=$(2) VIEW_DIR=$(1) $(4) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(1)/views_$$*.log flow/views.tcl
+
+$(1)/rendezvous_engine_shift.sdc: $(2) flow/views.tcl constraints/shift.sdc
+	mkdir -p $(1)
+	env VIEW_CORNER=ss VIEW_MODE=shift VIEW_DB=$(2) VIEW_DIR=$(1) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(1)/views_shift.log flow/views.tcl
+
+$(1)/rendezvous_engine.gds: $(5)
+	cp $$< $$@
+endef
+
+VIEW_FILES = rendezvous_engine_ss.lib rendezvous_engine_tt.lib rendezvous_engine_ff.lib \
+             rendezvous_engine_shift.sdc rendezvous_engine.gds
+$(eval $(call view_rules,build/views/base,$(FLOW_BUILD)/final.odb,,,$(FLOW_BUILD)/final.gds))
+$(eval $(call view_rules,build/views/eco,$(ECO_BUILD)/final.odb,$(ECO_KIT)/rcx_patterns.rules,VIEW_RULES=$(ECO_KIT)/rcx_patterns.rules,$(ECO_BUILD)/final.gds))
+
+views: views-base views-eco
+views-base: $(addprefix build/views/base/,$(VIEW_FILES))
+views-eco: $(addprefix build/views/eco/,$(VIEW_FILES))
 
 # Icarus run of the RTL in which no control output may be unknown after reset, and the
 # case that leaves one undriven, which it must reject.
@@ -70,13 +113,21 @@ four-state:
 
 test: mutants early check four-state
 
-# Every stage to GDS, the whole sign-off, our own checks on the final database and the hand-off
-# views. Each step runs even when one before it failed, and the target fails if any did.
+# Every stage to GDS, the whole sign-off, our own checks on the final database, then the kit-update
+# ECO on that database with its own sign-off and checks, and the hand-off views of both. Each step
+# runs even when one before it failed, and the target fails if any did.
+ECO_SIGNOFF = -D variant=eco -D suffix=-eco
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
 	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
-	$(MAKE) check-floorplan four-state port-clocks || status=1; \
-	$(MAKE) report views || status=1; \
+	$(MAKE) check-floorplan four-state port-clocks port-clocks-selftest report || status=1; \
+	$(MAKE) kit kit-selftest eco-timing eco-gds || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) --out build/signoff/eco || status=1; \
+	$(MAKE) eco-check eco-check-selftest || status=1; \
+	$(MAKE) scan-shift SCAN_DB=build/eco/final.odb SCAN_BUILD=build/eco/scan || status=1; \
+	$(MAKE) port-clocks CLOCKS_DB=build/eco/final.odb CLOCKS_REPORTS=build/eco/reports \
+	    CLOCKS_RULES=build/kit/rcx_patterns.rules || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status

@@ -24,7 +24,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds views report check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts grt route eco final gds report check-floorplan check-floorplan-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -164,13 +164,6 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash
 # EXTRACTED TIMING OF THE FINAL DATABASE
 report: $(FLOW_BUILD)/final.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/report.log flow/report.tcl
-
-# HAND-OFF VIEWS
-views: $(FLOW_BUILD)/views/rendezvous_engine_ss.lib $(FLOW_BUILD)/views/rendezvous_engine_ff.lib
-
-$(FLOW_BUILD)/views/rendezvous_engine_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl constraints/func.sdc
-	mkdir -p $(dir $@)
-	env VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/views_$*.log flow/views.tcl
 
 # FLOORPLAN CHECK
 check-floorplan: $(FLOW_BUILD)/place.odb

@@ -1,10 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
-# One corner a session, because with both loaded the fast view takes the slow clock-to-output.
+# The kit update's views take its own extraction rules.
+set rules $platform/rcx_patterns.rules
+if {[info exists ::env(VIEW_RULES)]} {
+    set rules $::env(VIEW_RULES)
+}
+
+# One corner a session, because with two loaded the fast view takes the slow clock-to-output.
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
@@ -20,26 +25,39 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/final.odb
+read_db $::env(VIEW_DB)
+
+# The scan shift mode gives only its constraints as built.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$::env(VIEW_MODE).sdc
+    write_sdc $views/rendezvous_engine_$::env(VIEW_MODE).sdc
+    return
+}
 
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc, so the views are written from a
 # copy of the SDC without set_driving_cell. The user of the view supplies the driver.
-set source [open constraints/func.sdc]
-set text [read $source]
-close $source
-if {![regsub -all -line {^set_driving_cell .*$} $text {} text]} {
-    error "constraints/func.sdc has no set_driving_cell line to leave out"
+proc without_drivers {mode} {
+    set source [open constraints/$mode.sdc]
+    set text [read $source]
+    close $source
+    if {![regsub -all -line {^set_driving_cell .*$} $text {} text]} {
+        error "constraints/$mode.sdc has no set_driving_cell line to leave out"
+    }
+    set path $::views/rendezvous_engine_${mode}_no_drivers.sdc
+    set copy [open $path w]
+    puts -nonewline $copy $text
+    close $copy
+    return $path
 }
-set copy [open $views/rendezvous_engine_views.sdc w]
-puts -nonewline $copy $text
-close $copy
 set ::clock_tree_built 1
-read_sdc $views/rendezvous_engine_views.sdc
+read_sdc [without_drivers func]
 
 # PARASITICS
+# The kit's extraction rules have one corner, so every corner's SPEF comes from the same rules.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $views/rendezvous_engine_$corner.spef
 read_spef $views/rendezvous_engine_$corner.spef
 
@@ -48,7 +66,7 @@ write_timing_model -library_name rendezvous_engine_$corner $views/rendezvous_eng
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/rendezvous_engine.lef
     write_verilog $views/rendezvous_engine.v
-    write_sdc $views/rendezvous_engine.sdc
+    write_sdc $views/rendezvous_engine_func.sdc
 }
 foreach file [glob $views/*] {
     if {[file size $file] == 0} {

@@ -6,6 +6,19 @@ proc fail {message} {
     puts "FAIL $message"
 }
 
+# The kit update's own ban list, where one is given, is held against every master as well.
+set kit_banned {}
+if {[info exists ::env(CHECK_BAN_LIST)]} {
+    set source [open $::env(CHECK_BAN_LIST)]
+    foreach line [split [string trim [read $source]] \n] {
+        dict set kit_banned $line 1
+    }
+    close $source
+    if {[dict size $kit_banned] == 0} {
+        fail "ban list $::env(CHECK_BAN_LIST) is empty"
+    }
+}
+
 read_db $target
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,6 +41,10 @@ foreach inst [$block getInsts] {
     if {[regexp {x[0-9]*p[0-9]+} $name] || [regexp {^FILLERxp} $name]} {
         incr banned
         if {$banned <= 10} { fail "banned fractional-drive cell [$inst getName] ($name)" }
+    }
+    if {[dict exists $kit_banned $name]} {
+        incr banned
+        if {$banned <= 10} { fail "cell [$inst getName] ($name) is on the kit update's ban list" }
     }
     set sequential [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]
     if {[string match *_SL $name] && $sequential} {

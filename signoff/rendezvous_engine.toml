@@ -1,14 +1,13 @@
-include = "signoff/rendezvous_engine.limits.toml"
+include = ["signoff/rendezvous_engine.limits.toml", "signoff/rendezvous_engine.$variant.toml"]
+name = "rendezvous_engine$suffix"
 design = "design.json"
 patience = 4
 
+# The base, or the kit-update ECO with -D variant=eco -D suffix=-eco
 [vars]
+variant = "base"
+suffix = ""
 stage = "final"
-
-[files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
