@@ -116,15 +116,17 @@ test: mutants early check four-state
 # Every stage to GDS, the whole sign-off, our own checks on the final database, then the kit-update
 # ECO on that database with its own sign-off and checks, and the hand-off views of both. Each step
 # runs even when one before it failed, and the target fails if any did.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a change that moves them.
 ECO_SIGNOFF = -D variant=eco -D suffix=-eco
-signoff: gds
+SIGNOFF_RECORD ?=
+signoff: final gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
 	$(MAKE) check-floorplan four-state port-clocks port-clocks-selftest report || status=1; \
 	$(MAKE) kit kit-selftest eco-timing eco-gds || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) --out build/signoff/eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/eco || status=1; \
 	$(MAKE) eco-check eco-check-selftest || status=1; \
 	$(MAKE) scan-shift SCAN_DB=build/eco/final.odb SCAN_BUILD=build/eco/scan || status=1; \
 	$(MAKE) port-clocks CLOCKS_DB=build/eco/final.odb CLOCKS_REPORTS=build/eco/reports \
