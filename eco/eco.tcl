@@ -9,13 +9,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
 
+# BASE WITH THE UPDATED KIT
+# The parasitics come from the updated extraction rules, written by a session of their own.
+# Extraction annotates one corner, so both read the SPEF. They are read before the constraints,
+# whose port budgets take the register nearest the mean clock arrival as reference, and again
+# after them for the output loads.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-
-# BASE WITH THE UPDATED KIT
-# The parasitics come from the updated extraction rules, written by a session of their own.
-# Extraction annotates one corner, so both read the SPEF.
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }

@@ -6,13 +6,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-
 # EXTRACTED TIMING
 # The repair starts from the parasitics that sign-off extracts, with the same rules, written by a
 # session of their own. Extraction annotates one corner, so both read the SPEF.
+# The constraints come after it, because the port budgets take as reference the register nearest
+# the mean clock arrival when they are read. Read first, they took another reference than the
+# sign-off's, and this stage passed a scan input that missed hold by 4.3 ps at FF in signoff-06.
+# The SPEF is read again so that the output loads of the SDC are timed with it.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
     read_spef -corner $corner $build/route.spef
 }

@@ -7,6 +7,11 @@ set reports $build/reports
 # M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The port budgets take as reference the register nearest the mean clock arrival when the
+# constraints are read, so the built tree is estimated first. Read on bare pins, they took
+# another reference than the sign-off's, and a scan input missed hold by 4.3 ps at FF in
+# signoff-06 after hold repair here.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]

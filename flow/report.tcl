@@ -1,13 +1,17 @@
 source flow/common.tcl
 read_db $build/final.odb
 set reports $build/reports
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
 # EXTRACTION
+# Ahead of the constraints, whose port budgets take the register nearest the mean clock arrival
+# as reference when they are read, and read again after them for the output loads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 foreach corner {ss ff} {
     read_spef -corner $corner $build/final.spef
 }

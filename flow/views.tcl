@@ -51,14 +51,17 @@ proc without_drivers {mode} {
     close $copy
     return $path
 }
-set ::clock_tree_built 1
-read_sdc [without_drivers func]
 
 # PARASITICS
 # The kit's extraction rules have one corner, so every corner's SPEF comes from the same rules.
+# They are read before the constraints, whose port budgets take the register nearest the mean
+# clock arrival as reference, and again after them for the output loads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $views/rendezvous_engine_$corner.spef
+read_spef $views/rendezvous_engine_$corner.spef
+set ::clock_tree_built 1
+read_sdc [without_drivers func]
 read_spef $views/rendezvous_engine_$corner.spef
 
 # VIEWS
