@@ -124,8 +124,11 @@ signoff: final gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
-	$(MAKE) check-floorplan four-state port-clocks port-clocks-selftest report || status=1; \
-	$(MAKE) kit kit-selftest eco-timing eco-gds || status=1; \
+	for check in check-floorplan four-state port-clocks port-clocks-selftest report kit-selftest; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	$(MAKE) kit eco-gds || status=1; \
+	$(MAKE) eco-timing || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/eco || status=1; \
 	$(MAKE) eco-check eco-check-selftest || status=1; \
 	$(MAKE) scan-shift SCAN_DB=build/eco/final.odb SCAN_BUILD=build/eco/scan || status=1; \
