@@ -71,7 +71,8 @@ if {$corner eq "ss"} {
     write_verilog $views/rendezvous_engine.v
     write_sdc $views/rendezvous_engine_func.sdc
 }
-foreach file [glob $views/*] {
+# The session's own log sits in the same folder and is written only at exit, so only views count.
+foreach file [glob $views/*.lib $views/*.lef $views/*.v $views/*.sdc $views/*.spef] {
     if {[file size $file] == 0} {
         error "$file is empty"
     }
