@@ -103,9 +103,11 @@ foreach net [$block getNets] {
 # above the nearest leaf) hung one bank on a first-level trunk net, 92 ps ahead in flow-11.
 set window_low 20.0
 set window_high 30.0
-# Routed arrivals at these pins came out 0 to 11 ps earlier against the mean than their placement
-# estimates in flow-11, so the estimate aims 4 ps below the middle of the window.
-set target [expr {$mean - ($window_low + $window_high) / 2 + 4.0}]
+# Routed, the SRAM pins of flow-12 arrived within 1 ps of their placement estimates, but the mean
+# of the registers came 22.6 ps later than estimated (211.8 against 189.2 ps at FF), so the aim
+# allows for that shift.
+set route_shift 22.6
+set target [expr {$mean + $route_shift - ($window_low + $window_high) / 2}]
 
 # A tap's distance is to the nearest pin on its net, since the router joins the new branch there.
 # The search widens only where no nearby net comes within 6 ps of the arrival wanted, because a
@@ -229,7 +231,7 @@ dict for {inst pins} $sram_clocks {
     lassign [dict get $sram_taps $inst] tap_net tap_time tap_driver
     set arrival [sram_arrival $pins]
     set offset [expr {$mean - $arrival}]
-    if {$offset < $window_low || $offset > $window_high} {
+    if {abs($arrival - $target) > 5.0} {
         incr outside
     }
     set line [format "%-48s %6.1f ps ahead of the mean, tap %s at %.1f ps, %s" $name $offset \
@@ -238,7 +240,7 @@ dict for {inst pins} $sram_clocks {
     puts $report $line
 }
 close $report
-puts "SRAM clock pins outside $window_low to $window_high ps ahead: $outside"
+puts [format "SRAM clock pins more than 5 ps from the aim of %.1f ps ahead: %d" [expr {$mean - $target}] $outside]
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
