@@ -5,11 +5,11 @@ ECO_MODES_CORNERS = func_ss func_ff shift_ss shift_ff
 
 ECO_OPENROAD = env FLOW_BUILD=$(ECO_BUILD) openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: kit kit-selftest eco-before eco eco-timing eco-gds eco-check eco-check-selftest
+.PHONY: kit kit-selftest eco-before kit-eco eco-timing eco-gds eco-check eco-check-selftest
 
 kit: $(ECO_KIT)/rcx_patterns.rules
 eco-before: $(foreach case,$(ECO_MODES_CORNERS),$(ECO_BUILD)/reports/before_$(case).txt)
-eco: $(ECO_BUILD)/final.odb
+kit-eco: $(ECO_BUILD)/final.odb
 eco-timing: $(foreach case,$(ECO_MODES_CORNERS),$(ECO_BUILD)/reports/after_$(case).txt)
 eco-gds: $(ECO_BUILD)/final.gds
 
