@@ -293,9 +293,13 @@ Power and clock
   256x128, 1.5 mW per 128x64 and 0.6 mW per 32x46 and 64x64, 30.6 mW in all. At chip level
   the drop of this block adds to the drop above it, so the 3% is this block's share.
 - One tree per clock, the root of ``clk`` at the middle of the north edge. The macros'
-  clock pins hang on the register tree at a tap about 20 to 30 ps (at FF) ahead of their
-  flops, because the macro views are typical-only with a flat 50 ps hold on every input.
-  Clock buffers and flops are LVT.
+  clock pins hang on the register tree 20 to 30 ps ahead of the mean ``clk`` arrival at the
+  registers at FF, because the macro views are typical-only with a flat 50 ps hold on every
+  input. Each SRAM has its own clock buffer beside its clock pins. Its input is the nearby
+  ungated tree net whose estimated arrival puts the pins nearest the window, and its drive
+  (BUFx4 to BUFx16f) takes up the rest, since the tree's levels lie 18 to 28 ps apart. The
+  window is checked on the routed database by ``make port-clocks``. Clock buffers and flops
+  are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 - Clock gates: one per window entry for the fields written only at allocation, and one
@@ -313,6 +317,14 @@ Cells and the kit update
   extra wire capacitance (15% on M1 to M3, 8% on M4 to M7) costs few changes. The update is
   an ECO on the signed-off database, which changes at most 10% of the standard-cell
   instances and moves no macro, pin or outline edge.
+- The base closed at +22.1 ps (run signoff-05), and the update cost its worst path 38.5 ps,
+  all of it in the merge window's one-cycle loop (run eco-01). Swapping 131 logic cells
+  (0.2%) on those paths to SLVT closed it at +1.7 ps with no cell moved, so the base keeps
+  its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way.
+- The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
+  its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
+  flop keeps its Vt and its next drive is a site wider. The base therefore needs slew and
+  port-skew margin as well, or the ECO a resize with legalization and routing.
 
 Verification
 ------------
