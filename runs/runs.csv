@@ -10,3 +10,5 @@ flow-08,2026-12-22,route (timing on global-route estimates),0.4,0.0,5.2,0,0,9053
 flow-09,2026-12-22,route (ECO stopped on RSZ-0074; timing extracted),-26.8,-66.0,2.4,0,0,9049,62808,56.3
 flow-10,2026-12-22,final (Vt-swap ECO; timing extracted),23.8,0.0,2.4,0,0,9049,62808,56.2
 flow-11,2026-12-22,final (Vt-swap ECO; timing extracted),22.1,0.0,2.3,0,0,9057,62913,56.3
+flow-12,2026-12-22,final (make signoff in one piece; hold missed at FF in signoff-06),27.7,0.0,-4.3,0,0,9080,63223,56.3
+eco-02,2026-12-23,kit-update ECO on flow-12 (slew and port skew missed in its sign-off),8.9,0.0,-2.3,0,,9080,63223,56.3
