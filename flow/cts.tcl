@@ -95,12 +95,13 @@ foreach net [$block getNets] {
     }
 }
 
-# Each SRAM gets its own clock buffer beside its clock pins, because two 25 fF pins would slow a
-# leaf net and its flops. The buffer's input goes to the ungated tree net nearby whose arrival,
-# plus the buffer's own delay, puts the pins nearest the middle of the window. Up to three more
-# passes take the buffer delay as measured with its wire and load, and move the input where the
-# pins miss the aim by more than 4 ps. The one structural rule that this replaced (two levels
-# above the nearest leaf) hung one bank on a first-level trunk net, 92 ps ahead in flow-11.
+# Each SRAM gets its own branch of clock buffers, because two 25 fF pins would slow a leaf net and
+# its flops. The first buffer sits at the tap net's pin nearest the SRAM, so that the tap net and
+# the flops under it see one buffer input only, and the last sits beside the SRAM's clock pins,
+# because 100 um of M5 in front of 50 fF of pins costs about 110 ps. In flow-12 the branch wire
+# hung on the tap net and moved the mean of the registers later, which raised the port skew from
+# 38.6 to 58.4 ps at SS. The tree's levels lie 18 to 28 ps apart, more than the window, so a
+# third buffer is the other step of delay, and the first buffer's drive takes up the rest.
 set window_low 20.0
 set window_high 30.0
 # Routed, the SRAM pins of flow-12 arrived within 1 ps of their placement estimates, but the mean
@@ -109,59 +110,96 @@ set window_high 30.0
 set route_shift 22.6
 set target [expr {$mean + $route_shift - ($window_low + $window_high) / 2}]
 
-# A tap's distance is to the nearest pin on its net, since the router joins the new branch there.
-# The search widens only where no nearby net comes within 6 ps of the arrival wanted, because a
-# long branch loads the tap net and is estimated less well.
-proc pick_tap {taps box arrival_wanted} {
+# A tap's distance is to the nearest pin on its net, where the first buffer goes.
+proc nearest_pin {net box} {
     set best ""
-    foreach reach {40000 80000 120000} {
-        set best_error 1e12
-        foreach tap $taps {
-            lassign $tap net time driver
-            set distance 1e12
-            foreach iterm [$net getITerms] {
-                set pin_box [[$iterm getInst] getBBox]
-                set distance [expr {min($distance, abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin]))}]
-            }
-            if {$distance > $reach} continue
-            set error [expr {abs($time - $arrival_wanted) + 0.05 * $distance / 1000.0}]
-            if {$error < $best_error} {
-                set best $tap
-                set best_error $error
-            }
+    set best_distance 1e12
+    foreach iterm [$net getITerms] {
+        set pin_box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best [list $distance [$pin_box xMin] [$pin_box yMin]]
+            set best_distance $distance
         }
-        if {$best_error < 6.0} break
     }
     return $best
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_clocks {}
-foreach iterm $macro_clocks {
-    dict lappend sram_clocks [$iterm getInst] $iterm
+# Branch delay model at FF: 15 ps a buffer and the Elmore delay of the M5 wire between the first
+# two buffers (0.0017 ps/um2 of length squared), plus a correction measured on each branch.
+proc branch_delay {distance stages} {
+    set length [expr {$distance / 1000.0}]
+    return [expr {15.0 * $stages + 0.0017 * $length * $length}]
 }
-set buffer_delay 20.0
-set sram_taps {}
-dict for {inst pins} $sram_clocks {
-    set box [[lindex $pins 0] getBBox]
-    set tap [pick_tap $taps $box [expr {$target - $buffer_delay}]]
-    if {$tap eq ""} {
-        error "no ungated clock net within 120 um of [$inst getName]"
+
+# A choice is a tap and a number of buffers. The search widens only where no nearby choice comes
+# within 6 ps of the aim.
+proc pick_tap {taps box correction} {
+    set best ""
+    set best_error 1e12
+    foreach reach {40000 80000 120000} {
+        foreach tap $taps {
+            lassign $tap net time driver
+            set distance [lindex [nearest_pin $net $box] 0]
+            if {$distance > $reach} continue
+            foreach stages {2 3} {
+                set arrival [expr {$time + [branch_delay $distance $stages] + $correction}]
+                set error [expr {abs($arrival - $::target)}]
+                if {$error < $best_error} {
+                    set best [list $tap $stages]
+                    set best_error $error
+                }
+            }
+        }
+        if {$best_error < 6.0} break
     }
+    return [list $best $best_error]
+}
+
+proc remove_branch {inst} {
+    set block [ord::get_db_block]
     set name [$inst getName]
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    foreach suffix {_clock_buffer _clock_buffer_1 _clock_buffer_2} {
+        set buffer [$block findInst $name$suffix]
+        if {$buffer ne "NULL"} {
+            odb::dbInst_destroy $buffer
+        }
+    }
+    foreach suffix {_clock _clock_1 _clock_2} {
+        set net [$block findNet $name$suffix]
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+proc build_branch {inst pins tap stages master} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set tap_net [lindex $tap 0]
+    set box [[lindex $pins 0] getBBox]
+    lassign [nearest_pin $tap_net $box] distance x y
+
+    set first [odb::dbInst_create $block $master ${name}_clock_buffer]
+    [$first findITerm A] connect $tap_net
+    $first setLocation $x $y
+    $first setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_clock]
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect [lindex $tap 0]
+    [$first findITerm Y] connect $net
+
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+            ${name}_clock_buffer_$stage]
+        [$buffer findITerm A] connect $net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clock_$stage]
+        [$buffer findITerm Y] connect $net
+    }
     foreach iterm $pins {
         $iterm connect $net
     }
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set sram_taps $inst $tap
 }
-estimate_parasitics -placement
-report_wns
 
 # Reading a path does not bring the timing up to date after a change, so a slack query comes first.
 proc sram_arrival {pins} {
@@ -170,21 +208,59 @@ proc sram_arrival {pins} {
     fast_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+proc tap_arrival {tap} {
+    sta::worst_slack_cmd max
+    set driver [lindex $tap 2]
+    fast_arrival [get_pins [$driver getName]/Y]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_clocks {}
+foreach iterm $macro_clocks {
+    dict lappend sram_clocks [$iterm getInst] $iterm
+}
+set sram_taps {}
+set corrections {}
+dict for {inst pins} $sram_clocks {
+    lassign [pick_tap $taps [[lindex $pins 0] getBBox] 0.0] choice error
+    if {$choice eq ""} {
+        error "no ungated clock net within 120 um of [$inst getName]"
+    }
+    lassign $choice tap stages
+    build_branch $inst $pins $tap $stages $buffer_master
+    dict set sram_taps $inst $choice
+    dict set corrections $inst 0.0
+}
+estimate_parasitics -placement
+report_wns
+
+# Up to three more passes measure each branch against the model and rebuild a branch that misses
+# the aim by more than 4 ps where another choice comes at least 4 ps nearer.
 for {set pass 1} {$pass <= 3} {incr pass} {
+    set measured {}
+    dict for {inst pins} $sram_clocks {
+        lassign [dict get $sram_taps $inst] tap stages
+        set arrival [sram_arrival $pins]
+        set distance [lindex [nearest_pin [lindex $tap 0] [[lindex $pins 0] getBBox]] 0]
+        set model [expr {[tap_arrival $tap] + [branch_delay $distance $stages]}]
+        dict set corrections $inst [expr {$arrival - $model}]
+        dict set measured $inst $arrival
+    }
     set moved 0
     dict for {inst pins} $sram_clocks {
-        set offset [expr {$mean - [sram_arrival $pins]}]
-        if {abs($mean - $offset - $target) <= 4.0} continue
-        lassign [dict get $sram_taps $inst] tap_net tap_time
-        set measured_delay [expr {[sram_arrival $pins] - $tap_time}]
-        set tap [pick_tap $taps [[lindex $pins 0] getBBox] [expr {$target - $measured_delay}]]
-        if {[lindex $tap 0] eq $tap_net} continue
-        set buffer [$block findInst [$inst getName]_clock_buffer]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $tap 0]
-        puts [format "pass %d: %s moved from %s to %s, %.1f ps ahead before" $pass [$inst getName] \
-            [[lindex [dict get $sram_taps $inst] 2] getName] [[lindex $tap 2] getName] $offset]
-        dict set sram_taps $inst $tap
+        set arrival [dict get $measured $inst]
+        set error [expr {abs($arrival - $target)}]
+        if {$error <= 4.0} continue
+        lassign [pick_tap $taps [[lindex $pins 0] getBBox] [dict get $corrections $inst]] choice new_error
+        if {$choice eq [dict get $sram_taps $inst] || $new_error > $error - 4.0} continue
+        lassign [dict get $sram_taps $inst] old_tap old_stages
+        lassign $choice tap stages
+        remove_branch $inst
+        build_branch $inst $pins $tap $stages $buffer_master
+        puts [format "pass %d: %s moved from %s (%d buffers) to %s (%d buffers), %.1f ps from the aim before, %.1f ps expected" \
+            $pass [$inst getName] [[lindex $old_tap 2] getName] $old_stages [[lindex $tap 2] getName] \
+            $stages [expr {$arrival - $target}] $new_error]
+        dict set sram_taps $inst $choice
         incr moved
     }
     if {$moved == 0} break
@@ -192,8 +268,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     report_wns
 }
 
-# The tree's levels lie 18 to 28 ps apart, which is more than the window, so the buffer's drive
-# takes up the rest. A new size changes the parasitics of both its nets, so every buffer takes
+# A new size changes the parasitics of both nets of the first buffer, so every first buffer takes
 # each size in turn under a fresh estimate, and then keeps the one nearest the target.
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -228,14 +303,15 @@ puts $report [format "mean clk arrival at the flops, fast corner, placement esti
 set outside 0
 dict for {inst pins} $sram_clocks {
     set name [$inst getName]/[[[lindex $pins 0] getMTerm] getName]
-    lassign [dict get $sram_taps $inst] tap_net tap_time tap_driver
+    lassign [dict get $sram_taps $inst] tap stages
+    lassign $tap tap_net tap_time tap_driver
     set arrival [sram_arrival $pins]
     set offset [expr {$mean - $arrival}]
     if {abs($arrival - $target) > 5.0} {
         incr outside
     }
-    set line [format "%-48s %6.1f ps ahead of the mean, tap %s at %.1f ps, %s" $name $offset \
-        [$tap_driver getName] $tap_time [[[$block findInst [$inst getName]_clock_buffer] getMaster] getName]]
+    set line [format "%-48s %6.1f ps ahead of the mean, tap %s at %.1f ps, %s, %d buffers" $name $offset \
+        [$tap_driver getName] $tap_time [[[$block findInst [$inst getName]_clock_buffer] getMaster] getName] $stages]
     puts $line
     puts $report $line
 }
