@@ -55,8 +55,10 @@ utl::teeFileEnd
 
 # REPAIR ON GLOBAL ROUTE
 # Placement estimates hid slew misses of up to 146 ps on nets of 10 to 92 loads, so the design is
-# repaired again on the routed lengths. scan_en is already buffered by then.
-repair_design
+# repaired again on the routed lengths. scan_en is already buffered by then. The kit update adds up
+# to 15% of wire capacitance, and in eco-02 it took two flop outputs of the merge window from
+# within the limit to 332 ps against 320 ps at SS, so slew and capacitance keep a 15% margin.
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
