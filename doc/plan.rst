@@ -295,11 +295,16 @@ Power and clock
 - One tree per clock, the root of ``clk`` at the middle of the north edge. The macros'
   clock pins hang on the register tree 20 to 30 ps ahead of the mean ``clk`` arrival at the
   registers at FF, because the macro views are typical-only with a flat 50 ps hold on every
-  input. Each SRAM has its own clock buffer beside its clock pins. Its input is the nearby
-  ungated tree net whose estimated arrival puts the pins nearest the window, and its drive
-  (BUFx4 to BUFx16f) takes up the rest, since the tree's levels lie 18 to 28 ps apart. The
-  window is checked on the routed database by ``make port-clocks``. Clock buffers and flops
-  are LVT.
+  input. Each SRAM has its own branch of two or three clock buffers. The first sits at the
+  pin of the tap net nearest the SRAM, so the tap net and its flops see one buffer input,
+  and the last sits beside the SRAM's clock pins, because 100 um of M5 in front of the 50 fF
+  of two clock pins costs about 110 ps at FF. The tap is the nearby ungated tree net whose
+  arrival puts the pins nearest the window, the third buffer is the finer step of delay,
+  and the first buffer's drive (BUFx4 to BUFx16f) takes up the rest, since the tree's
+  levels lie 18 to 28 ps apart. The placement estimate understates the registers' routed
+  mean by about 22.6 ps (run flow-12) while it predicts the SRAM branches closely, so the
+  tree aims for the routed mean. The window is checked on the routed database by
+  ``make port-clocks``. Clock buffers and flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 - Clock gates: one per window entry for the fields written only at allocation, and one
@@ -323,8 +328,9 @@ Cells and the kit update
   its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way.
 - The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
   its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
-  flop keeps its Vt and its next drive is a site wider. The base therefore needs slew and
-  port-skew margin as well, or the ECO a resize with legalization and routing.
+  flop keeps its Vt and its next drive is a site wider. The base therefore repairs slew and
+  capacitance at global route with a 15% margin, and its SRAM branches no longer load the
+  register tree's nets, which in flow-12 raised the port skew from 38.6 to 58.4 ps.
 
 Verification
 ------------
