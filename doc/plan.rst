@@ -301,10 +301,11 @@ Power and clock
   of two clock pins costs about 110 ps at FF. The tap is the nearby ungated tree net whose
   arrival puts the pins nearest the window, the third buffer is the finer step of delay,
   and the first buffer's drive (BUFx4 to BUFx16f) takes up the rest, since the tree's
-  levels lie 18 to 28 ps apart. The placement estimate understates the registers' routed
-  mean by about 22.6 ps (run flow-12) while it predicts the SRAM branches closely, so the
-  tree aims for the routed mean. The window is checked on the routed database by
-  ``make port-clocks``. Clock buffers and flops are LVT.
+  levels lie 18 to 28 ps apart. The branch nets are clock nets, routed on the clock layers.
+  Global route moves the branches and the register tree later than the placement estimate
+  by about the same amount, so the tree aims at the middle of the window on the estimate.
+  The window is checked on the routed database by ``make port-clocks``. Clock buffers and
+  flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 - Clock gates: one per window entry for the fields written only at allocation, and one

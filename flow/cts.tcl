@@ -98,17 +98,21 @@ foreach net [$block getNets] {
 # Each SRAM gets its own branch of clock buffers, because two 25 fF pins would slow a leaf net and
 # its flops. The first buffer sits at the tap net's pin nearest the SRAM, so that the tap net and
 # the flops under it see one buffer input only, and the last sits beside the SRAM's clock pins,
-# because 100 um of M5 in front of 50 fF of pins costs about 110 ps. In flow-12 the branch wire
+# because 100 um of M5 in front of 50 fF of pins costs about 110 ps. The last is a BUFx12f, which
+# global route showed 13 to 17 ps faster than a BUFx4 into those pins. The branch nets are marked
+# as clock nets, so that they route on the clock layers and repair leaves them alone. As signal
+# nets they came 15 to 20 ps later at global route than on placement estimates. In flow-12 the branch wire
 # hung on the tap net and moved the mean of the registers later, which raised the port skew from
 # 38.6 to 58.4 ps at SS. The tree's levels lie 18 to 28 ps apart, more than the window, so a
 # third buffer is the other step of delay, and the first buffer's drive takes up the rest.
 set window_low 20.0
 set window_high 30.0
-# Routed, the SRAM pins of flow-12 arrived within 1 ps of their placement estimates, but the mean
-# of the registers came 22.6 ps later than estimated (211.8 against 189.2 ps at FF), so the aim
-# allows for that shift.
-set route_shift 22.6
-set target [expr {$mean + $route_shift - ($window_low + $window_high) / 2}]
+# Global route moves the branches and the register tree by about the same amount, 23 to 28 ps
+# later than the placement estimate at FF, so the branches keep their estimated offsets (within
+# 5 ps in flow-13's first tries) and the aim is the middle of the window. The flow-12 branches,
+# whose long wire hung on the tree's own net, had kept their estimated arrival while the mean
+# moved, and came 23 to 46 ps ahead.
+set target [expr {$mean - ($window_low + $window_high) / 2}]
 
 # A tap's distance is to the nearest pin on its net, where the first buffer goes.
 proc nearest_pin {net box} {
@@ -185,15 +189,20 @@ proc build_branch {inst pins tap stages master} {
     $first setLocation $x $y
     $first setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
     [$first findITerm Y] connect $net
 
     for {set stage 1} {$stage < $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
-            ${name}_clock_buffer_$stage]
+        set size BUFx4_ASAP7_75t_L
+        if {$stage == $stages - 1} {
+            set size BUFx12f_ASAP7_75t_L
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] ${name}_clock_buffer_$stage]
         [$buffer findITerm A] connect $net
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${name}_clock_$stage]
+        $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }
     foreach iterm $pins {
