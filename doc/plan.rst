@@ -304,7 +304,10 @@ Power and clock
   levels lie 18 to 28 ps apart. The branch nets are clock nets, routed on the clock layers.
   Global route moves the branches and the register tree later than the placement estimate
   by about the same amount, so the tree aims at the middle of the window on the estimate.
-  The window is checked on the routed database by ``make port-clocks``. Clock buffers and
+  That estimate still leaves the pins about 9 ps either side of their offset at global
+  route, so global route sizes the buffer beside each SRAM again (and the first buffer
+  where that is not enough) on its own parasitics. The window is checked on the routed
+  database by ``make port-clocks``. Clock buffers and
   flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.

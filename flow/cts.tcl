@@ -35,32 +35,11 @@ estimate_parasitics -placement
 
 # MACRO TAPS
 # The SRAM views carry a flat 50 ps hold on every input, so their clock is tapped one buffer stage
-# ahead of the flops around them. Arrivals are those of a rising clk edge at FF, in ps.
-proc fast_arrival {pin} {
-    set earliest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise min]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ ff \S+ clk \^ \(clock prop} [$path tag]]} {
-            set time [expr {[$path arrival] * 1e12}]
-            if {$earliest eq "" || $time < $earliest} {
-                set earliest $time
-            }
-        }
-    }
-    $paths finish
-    return $earliest
-}
+# ahead of the flops around them.
+source flow/clock_arrival.tcl
 
 report_wns
-set flop_times {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set time [fast_arrival $pin]
-    if {$time ne ""} {
-        lappend flop_times $time
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+set mean [mean_flop_arrival]
 puts [format "mean clk arrival at the flops, fast corner: %.1f ps" $mean]
 
 # A tap must not sit behind a clock gate.
@@ -208,13 +187,6 @@ proc build_branch {inst pins tap stages master} {
     foreach iterm $pins {
         $iterm connect $net
     }
-}
-
-# Reading a path does not bring the timing up to date after a change, so a slack query comes first.
-proc sram_arrival {pins} {
-    sta::worst_slack_cmd max
-    set iterm [lindex $pins 0]
-    fast_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc tap_arrival {tap} {

@@ -84,7 +84,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/place.log flow/place.tcl
 
 # CLOCK TREE
-FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl constraints/func.sdc
+FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/clock_arrival.tcl flow/cts.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_CTS_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_CTS_INPUTS),)
@@ -93,7 +93,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts.log flow/cts.tcl
 
 # GLOBAL ROUTE AND REPAIR
-FLOW_GRT_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/grt.tcl constraints/func.sdc
+FLOW_GRT_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/clock_arrival.tcl flow/grt.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/grt.hash: $(FLOW_GRT_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_GRT_INPUTS),)

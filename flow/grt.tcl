@@ -53,6 +53,108 @@ report_worst_slack -max
 report_worst_slack -min
 utl::teeFileEnd
 
+# SRAM CLOCK TRIM
+# The clock-tree estimate places each SRAM's clock pins within about 9 ps of their offset at
+# global route, more than half the window of 20 to 30 ps ahead of the mean at FF (flow-13). The
+# buffer beside each SRAM is therefore sized again on global-route parasitics, every size tried
+# under a fresh estimate, and where that leaves a pin more than 3 ps from the aim, the first
+# buffer of its branch as well. It is done before hold repair sees the SRAM inputs. The router's
+# incremental mode stays open over the swaps, and a placement estimate clears the swapped nets
+# before legalization, or the next repair stops on EST-0104 (inconsistent parasitics state).
+source flow/clock_arrival.tcl
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            dict lappend sram_clocks $inst $iterm
+        }
+    }
+}
+set last_buffers {}
+set first_buffers {}
+dict for {inst pins} $sram_clocks {
+    set driver ""
+    foreach iterm [[[lindex $pins 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set first [$block findInst [$inst getName]_clock_buffer]
+    if {$driver eq "" || $first eq "NULL" || ![string match [$inst getName]_clock_buffer* [$driver getName]]} {
+        error "[$inst getName] has no clock branch of its own"
+    }
+    dict set last_buffers $inst $driver
+    dict set first_buffers $inst $first
+}
+
+# Repair and the incremental routes after the trim put the pins about 3.5 ps further ahead in
+# flow-13, so the trim aims 22 ps ahead to end global route near 25.
+set target [expr {[mean_flop_arrival] - 22.0}]
+set trim_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Each given buffer takes every size in turn and keeps the one that puts its SRAM nearest the aim.
+proc trim_buffers {buffers} {
+    set size_arrivals {}
+    dict for {inst buffer} $buffers {
+        dict set size_arrivals $inst [dict create [[$buffer getMaster] getName] \
+            [sram_arrival [dict get $::sram_clocks $inst]]]
+    }
+    foreach size $::trim_sizes {
+        dict for {inst buffer} $buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -global_routing
+        dict for {inst buffer} $buffers {
+            dict set size_arrivals $inst $size [sram_arrival [dict get $::sram_clocks $inst]]
+        }
+    }
+    set errors {}
+    dict for {inst buffer} $buffers {
+        set best ""
+        set best_error 1e12
+        dict for {size arrival} [dict get $size_arrivals $inst] {
+            set error [expr {abs($arrival - $::target)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        dict set errors $inst $best_error
+    }
+    estimate_parasitics -global_routing
+    return $errors
+}
+
+global_route -start_incremental
+set errors [trim_buffers $last_buffers]
+set missing {}
+dict for {inst error} $errors {
+    if {$error > 3.0} {
+        dict set missing $inst [dict get $first_buffers $inst]
+    }
+}
+if {[dict size $missing] > 0} {
+    trim_buffers $missing
+}
+set trim_report [open $reports/grt_sram_clocks.txt w]
+puts $trim_report [format "aim %.1f ps at FF, 22 ps ahead of the mean on global-route estimates" $target]
+dict for {inst pins} $sram_clocks {
+    set line [format "%-40s %6.1f ps from the aim, %s then %s" [$inst getName] \
+        [expr {[sram_arrival $pins] - $target}] [[[dict get $first_buffers $inst] getMaster] getName] \
+        [[[dict get $last_buffers $inst] getMaster] getName]]
+    puts $line
+    puts $trim_report $line
+}
+close $trim_report
+estimate_parasitics -placement
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_sram_trim.rpt
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTE
 # Placement estimates hid slew misses of up to 146 ps on nets of 10 to 92 loads, so the design is
 # repaired again on the routed lengths. scan_en is already buffered by then. The kit update adds up
