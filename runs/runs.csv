@@ -12,3 +12,4 @@ flow-10,2026-12-22,final (Vt-swap ECO; timing extracted),23.8,0.0,2.4,0,0,9049,6
 flow-11,2026-12-22,final (Vt-swap ECO; timing extracted),22.1,0.0,2.3,0,0,9057,62913,56.3
 flow-12,2026-12-22,final (make signoff in one piece; hold missed at FF in signoff-06),27.7,0.0,-4.3,0,0,9080,63223,56.3
 eco-02,2026-12-23,kit-update ECO on flow-12 (slew and port skew missed in its sign-off),8.9,0.0,-2.3,0,,9080,63223,56.3
+flow-13,2026-12-23,grt (SRAM clock branch tries at e059260 and 3195688; not routed),40.1,0.0,9.1,0,,,,56
