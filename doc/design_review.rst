@@ -105,7 +105,9 @@ First review
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - open: placed-estimate hold +6.3 ps after 3,461 hold buffers; needs extracted timing
+     - pass: hold +5.5 ps at FF extracted after 3,257 hold buffers (flow-14, signoff-07);
+       in a flow-13 try about 160 of 3,864 drove an SRAM input directly. The SRAM pins sit
+       6 to 35 ps ahead, 10 of 19 inside the window (``port-clocks`` pending)
 
 Second review
 -------------

@@ -8,7 +8,7 @@ match the clean runs (56,952 cells placed). Global-route figures come from
 ``scripts/port_clocks.tcl`` with its placement estimate replaced by a global route and
 ``estimate_parasitics -global_routing``, a copy kept outside the repository for these tries.
 
-Two clean ``make signoff`` runs were also started in this session and stopped in detailed
+Two clean ``make signoff`` runs were also started on 2026-12-23 and stopped in detailed
 route to free the machine: one at commit f5f7def (the flow-12 tree with the ea2cacf fix), and
 one at commit 14591a8 (the first branch scheme below with the slew margin at global route).
 Two detailed routes at once need about 50 GB, more than the machine has.

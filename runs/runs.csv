@@ -13,3 +13,5 @@ flow-11,2026-12-22,final (Vt-swap ECO; timing extracted),22.1,0.0,2.3,0,0,9057,6
 flow-12,2026-12-22,final (make signoff in one piece; hold missed at FF in signoff-06),27.7,0.0,-4.3,0,0,9080,63223,56.3
 eco-02,2026-12-23,kit-update ECO on flow-12 (slew and port skew missed in its sign-off),8.9,0.0,-2.3,0,,9080,63223,56.3
 flow-13,2026-12-23,grt (SRAM clock branch tries at e059260 and 3195688; not routed),40.1,0.0,9.1,0,,,,56
+flow-14,2026-12-23,final (clean make signoff at e059260; signoff-07 SIGNOFF PASS; SRAM window missed in port-clocks),33.4,0.0,5.5,0,0,9040,62639,56.2
+eco-03,2026-12-23,kit-update ECO on flow-14 (117 Vt swaps; setup and slew missed in signoff-08),-7.0,-7.0,6.1,0,0,9040,62639,56.2
