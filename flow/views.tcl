@@ -32,7 +32,7 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
     set ::clock_tree_built 1
     read_sdc constraints/$::env(VIEW_MODE).sdc
     write_sdc $views/rendezvous_engine_$::env(VIEW_MODE).sdc
-    return
+    exit
 }
 
 # CONSTRAINTS
