@@ -4,9 +4,11 @@ eco-03 and signoff-08: kit-update ECO on flow-14
 The kit-update ECO ran on the signed-off flow-14 base (commit e059260) with the steps that
 ``make signoff`` runs after the base: ``make kit eco-gds eco-timing``, the ECO variant's
 sign-off with ``--record``, ``make eco-check eco-check-selftest``, the scan shift and
-``make port-clocks`` on the ECO database, and ``make views``. To finish sooner they ran
-from a second clone of the same commit on a copy of flow-14's build folder, while
-the clean run went on with its own checks. It did not sign off.
+``make port-clocks`` on the ECO database, and ``make views``. To finish sooner they first ran
+from a second clone of the same commit on a copy of flow-14's build folder, while the clean
+run went on with its own checks. The clean run's own ECO steps then gave the same swaps,
+figures and sign-off result, and its ``--record`` rows are the ones in ``runs/signoff.csv``.
+It did not sign off.
 
 Before the ECO
 --------------

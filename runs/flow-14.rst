@@ -2,10 +2,17 @@ flow-14 and signoff-07: clean make signoff of the base, SIGNOFF PASS
 ===================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of commit e059260 with an
-empty build folder and eight threads, from 03:42 to about 06:30 on 2026-12-23. The base
-(flow-14) was built in one piece, and its sign-off (signoff-07) gave SIGNOFF PASS. A first
-start of the same run was stopped during the clock tree by a command that was meant for
-another run, and the build folder was emptied before the restart.
+empty build folder and eight threads, from 03:42 to 06:04 on 2026-12-23 (142 minutes). The
+base (flow-14) was built in one piece, and its sign-off (signoff-07) gave SIGNOFF PASS. The
+kit-update ECO and its sign-off followed in the same run (eco-03, signoff-08). A first start
+of the same run was stopped during the clock tree by a command that was meant for another
+run, and the build folder was emptied before the restart.
+
+The run ended with make's error, for three reasons: ``port-clocks`` on both databases (below
+and in eco-03), the ECO's timing check and sign-off (eco-03), and ``make views``, which
+stopped at the shift-mode SDC of the base because ``flow/views.tcl`` ended that session with
+a top-level ``return``. Commit 968610c ends it with ``exit``, and ``make views`` was run again
+in the same clone with that commit picked onto e059260, which rebuilt only the views.
 
 Sign-off
 --------
