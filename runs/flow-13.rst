@@ -101,7 +101,9 @@ Hold repair and the incremental routes after the trim moved the pins about 3.5 p
 ahead, so the trim aims at 22 ps. The record FIFO ``u_record_queue.u_fifo_lo`` stays 14.6 ps
 ahead: no size of either buffer brings it nearer, and its tap has to move at the clock tree.
 Setup at global route is +40.1 ps at SS and hold +9.1 ps at FF with the trim. The trim is not
-yet routed, so it is not in the release run flow-14, which was built from e059260.
+yet routed, so it is not in the clean run flow-14, which was built from e059260. A detailed
+route of this build at commit 3195688 was started and stopped in its third pass (25,036 and
+4,821 violations after the first two) so that the work could be handed in.
 
 Hold buffers at global route (7da459e): 3,864, of which 1,449 drive another hold buffer, 926
 a scan input, 308 a flop's D input and about 160 an SRAM input directly.
