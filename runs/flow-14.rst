@@ -11,7 +11,7 @@ run, and the build folder was emptied before the restart.
 The run ended with make's error, for three reasons: ``port-clocks`` on both databases (below
 and in eco-03), the ECO's timing check and sign-off (eco-03), and ``make views``, which
 stopped at the shift-mode SDC of the base because ``flow/views.tcl`` ended that session with
-a top-level ``return``. Commit 968610c ends it with ``exit``, and ``make views`` was run again
+a top-level ``return``. Commit f8845ea ends it with ``exit``, and ``make views`` was run again
 in the same clone with that commit picked onto e059260, which rebuilt only the views.
 
 Sign-off
