@@ -116,11 +116,13 @@ proc branch_delay {distance stages} {
 }
 
 # A choice is a tap and a number of buffers. The search widens only where no nearby choice comes
-# within 6 ps of the aim.
+# within 6 ps of the aim. The last step reaches the trunk from an SRAM in a corner of the die,
+# where the leaves and the lower levels arrive too late for any branch. A repeater halfway along
+# a wire of that length gained nothing at global route, so such a branch keeps two or three buffers.
 proc pick_tap {taps box correction} {
     set best ""
     set best_error 1e12
-    foreach reach {40000 80000 120000} {
+    foreach reach {40000 80000 120000 160000} {
         foreach tap $taps {
             lassign $tap net time driver
             set distance [lindex [nearest_pin $net $box] 0]
@@ -205,7 +207,7 @@ set corrections {}
 dict for {inst pins} $sram_clocks {
     lassign [pick_tap $taps [[lindex $pins 0] getBBox] 0.0] choice error
     if {$choice eq ""} {
-        error "no ungated clock net within 120 um of [$inst getName]"
+        error "no ungated clock net within 160 um of [$inst getName]"
     }
     lassign $choice tap stages
     build_branch $inst $pins $tap $stages $buffer_master
