@@ -299,7 +299,9 @@ Power and clock
   pin of the tap net nearest the SRAM, so the tap net and its flops see one buffer input,
   and the last sits beside the SRAM's clock pins, because 100 um of M5 in front of the 50 fF
   of two clock pins costs about 110 ps at FF. The tap is the nearby ungated tree net whose
-  arrival puts the pins nearest the window, the third buffer is the finer step of delay,
+  arrival puts the pins nearest the window, searched out to 160 um where nothing nearer
+  fits (the record FIFO in the die's south-west corner hangs on a trunk net 132 um away,
+  because the tree's lower levels there arrive too late), the third buffer is the finer step of delay,
   and the first buffer's drive (BUFx4 to BUFx16f) takes up the rest, since the tree's
   levels lie 18 to 28 ps apart. The branch nets are clock nets, routed on the clock layers.
   Global route moves the branches and the register tree later than the placement estimate
@@ -329,7 +331,12 @@ Cells and the kit update
 - The base closed at +22.1 ps (run signoff-05), and the update cost its worst path 38.5 ps,
   all of it in the merge window's one-cycle loop (run eco-01). Swapping 131 logic cells
   (0.2%) on those paths to SLVT closed it at +1.7 ps with no cell moved, so the base keeps
-  its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way.
+  its RTL and setup margins, and ``eco/eco.tcl`` takes the update first that way.
+- What swaps leave (a path with no cell left to swap, a flop output over the slew limit) is
+  repaired by resizing and buffering: ``repair_design`` with a 10% slew and capacitance
+  margin, then ``repair_timing`` for setup with 10 ps and hold with 3 ps. Every unchanged
+  cell is locked while the new and resized cells are legalized, the nets whose pins changed
+  lose their wires and are routed again from new guides, and fill is placed again.
 - The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
   its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
   flop keeps its Vt and its next drive is a site wider. The base therefore repairs slew and
