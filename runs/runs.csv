@@ -15,3 +15,5 @@ eco-02,2026-12-23,kit-update ECO on flow-12 (slew and port skew missed in its si
 flow-13,2026-12-23,grt (SRAM clock branch tries at e059260 and 3195688; not routed),40.1,0.0,9.1,0,,,,56
 flow-14,2026-12-23,final (clean make signoff at e059260; signoff-07 SIGNOFF PASS; SRAM window missed in port-clocks),33.4,0.0,5.5,0,0,9040,62639,56.2
 eco-03,2026-12-23,kit-update ECO on flow-14 (117 Vt swaps; setup and slew missed in signoff-08),-7.0,-7.0,6.1,0,0,9040,62639,56.2
+flow-15,2026-12-23,grt (clean make signoff at 1b72b11; stopped in global route to leave memory to eco-04),,,,,,,,
+eco-04,2026-12-23,kit-update ECO by resize and buffer on flow-14 (estimate +15.1 ps; route stopped at DRT-1231 retry),15.1,0.0,6.5,,,,,
