@@ -40,6 +40,7 @@ report_eco $reports/eco_before.txt
 
 # BANNED INSTANCES
 # The base flow already leaves out every cell that the update bans, so none is expected here.
+# A banned cell would need a new footprint, legalization and routing, which this ECO does not do.
 set banned {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $kit_dont_use} {
@@ -53,8 +54,8 @@ if {[llength $banned]} {
 
 # VT SWAP
 # The slower wires cost the long register-to-register paths most. Logic cells on every path
-# within the margin at SS go to their SLVT twin, which has the same footprint, so no cell moves.
-# Flops, latches, clock gates and clock cells keep their Vt, and the SLVT
+# within the margin at SS go to their SLVT twin, which has the same footprint, so no cell moves
+# and no wire changes. Flops, latches, clock gates and clock cells keep their Vt, and the SLVT
 # share stays within its limit.
 set margin 15.0
 set slvt_limit 35.0
@@ -70,43 +71,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# START STATE
-# Placement and connections before any change, to find the cells that must be legalized and the
-# nets that must be routed again.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getPlacementStatus]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set start_nets [$net getName] [net_pins $net]
-}
-
-# Fill goes before any edit and comes back after the route, as in the base flow. Fill includes
-# TAPCELL_WITH_FILLER, which remove_fillers does not take, so fill is found by its instance name.
-set fill_count 0
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]] && [regexp {^(FILLER|TAPCELL_WITH_FILLER)_} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr fill_count
-    }
-}
-puts "fill cells removed: $fill_count"
-
-# Every change is reported to the global router, which crashes unless its incremental mode is on.
+# Every swap is reported to the global router, which crashes unless its incremental mode is on.
+# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
 global_route -start_incremental
 set swaps [open $reports/eco_swaps.txt w]
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -149,146 +115,10 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 close $swaps
 puts [format "SLVT share %.1f%% of %d cells" [expr {100.0 * $slvt / $counted}] $counted]
 
-report_eco $reports/eco_swapped.txt
-
-# RESIZE AND BUFFER
-# Vt swaps leave a few slew misses on heavily loaded nets and setup misses on paths with no cell
-# left to swap. Nets that the resizer changes get placement estimates on the updated layer RC,
-# and every other net keeps its extracted parasitics, so the SPEF is read again after the estimate.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 3 -skip_buffer_removal
-report_eco $reports/eco_repaired.txt
-
-# LEGALIZATION
-# Only new cells and cells with a new footprint may move. A Vt twin has the same footprint.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-    return $base
-}
-
-set movable {}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        lappend movable $inst
-        continue
-    }
-    set start_master [lindex [dict get $start_cells $name] 0]
-    if {[footprint $start_master] ne [footprint [[$inst getMaster] getName]]} {
-        lappend movable $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-puts "cells to legalize: [llength $movable]"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} continue
-    if {[$inst getLocation] ne [lindex [dict get $start_cells $name] 1]} {
-        lappend moved $name
-    }
-}
-puts "start cells moved by legalization: [llength $moved] [lrange $moved 0 9]"
-
-# ROUTE
-# The wires of every net whose pins changed or moved are removed, and those nets are routed again
-# from new guides. The router leaves every other wire as it was.
-set reroute {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-        dict set reroute $name $net
-    }
-}
-foreach inst [concat $movable [lmap name $moved {$block findInst $name}]] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set reroute [$net getName] $net
-        }
-    }
-}
-dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "nets to route again: [dict size $reroute]"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-write_db $build/eco_placed.odb
-
-# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231). That
-# net's wire is then removed as well and the route starts again, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt \
-                           -output_maze $build/logs/eco_maze.log -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0} {
-        error "DRT-1231 without a pin name in the router's messages"
-    }
-    foreach {line pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $inst_name, which is not in the block"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-set violations [detailed_route_num_drvs]
-puts "router DRC violations: $violations"
-if {$violations != 0} {
-    write_db $build/eco_failed.odb
-    error "the ECO route left $violations DRC violations"
-}
 if {![design_is_routed -verbose]} {
     error "some nets are not routed"
 }
-
-# FILL
-set fill_masters {}
-foreach vt {L R SL} {
-    lappend fill_masters FILLER_ASAP7_75t_$vt TAPCELL_WITH_FILLER_ASAP7_75t_$vt
-}
-filler_placement $fill_masters
-utl::redirectStringBegin
-check_placement -verbose
-set placement_log [utl::redirectStringEnd]
-puts -nonewline $placement_log
-if {[regexp {ERROR|WARNING} $placement_log]} {
-    error "check_placement is not clean after fill"
-}
-global_connect
+report_eco $reports/eco_estimated.txt
 
 # OUTPUTS
 # Written before any extraction, which would drop the router's patches from this session.

@@ -4,8 +4,7 @@ synth = "build/flow/synth.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
-# Vt swaps, resized drivers and new buffers on data nets. Every start cell stays where it was, since
-# unchanged cells are locked during legalization and a resized cell keeps its place where it fits.
+# Only Vt swaps of logic cells in place: same logic, cells, places, clock tree, pins and outline.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
