@@ -195,12 +195,8 @@ The kit update bans every fractional-drive cell in the R, L and SL libraries and
 sequential cell, and raises wire capacitance per unit length by 15% on M1 to M3 and 8% on M4
 to M7. ``eco/kit_update.py`` derives the ban list (249 cells), the routing layers' RC and the
 extraction rules from the installed platform into ``build/kit``. The ECO starts from the
-base's final database and first swaps logic cells on the paths that the update made slow
-to their SLVT twins. What the swaps leave, a path with no cell left to swap or a net over
-the slew limit, is repaired by resizing a driver or adding a buffer. Every unchanged cell
-stays locked in its place while the new and resized cells are legalized, the nets whose pins
-changed are routed again, and fill is placed again. Clock nets, macros, pins and the outline
-are not changed.
+base's final database, swaps logic cells on the paths that the update made slow to their
+SLVT twins and changes nothing else.
 
 .. list-table::
    :header-rows: 1

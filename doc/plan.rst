@@ -331,12 +331,12 @@ Cells and the kit update
 - The base closed at +22.1 ps (run signoff-05), and the update cost its worst path 38.5 ps,
   all of it in the merge window's one-cycle loop (run eco-01). Swapping 131 logic cells
   (0.2%) on those paths to SLVT closed it at +1.7 ps with no cell moved, so the base keeps
-  its RTL and setup margins, and ``eco/eco.tcl`` takes the update first that way.
-- What swaps leave (a path with no cell left to swap, a flop output over the slew limit) is
-  repaired by resizing and buffering: ``repair_design`` with a 10% slew and capacitance
-  margin, then ``repair_timing`` for setup with 10 ps and hold with 3 ps. Every unchanged
-  cell is locked while the new and resized cells are legalized, the nets whose pins changed
-  lose their wires and are routed again from new guides, and fill is placed again.
+  its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way.
+- What swaps leave (a flop output over the slew limit, a path with no cell left to swap)
+  needs a resized driver or a buffer, and so legalization and a new detailed route. That
+  step was tried (runs eco-04 and eco-05) and is not yet part of the ECO: the router reworks
+  the whole die in about 29 GB, and on flow-16 it left 422 violations, most of them at the
+  merge window's clock gates, which it could not clear.
 - The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
   its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
   flop keeps its Vt and its next drive is a site wider. The base therefore repairs slew and
