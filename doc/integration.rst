@@ -104,21 +104,21 @@ Port skew is the largest distance of a port register's clock arrival from the me
      - base: mean arrival, port skew (ps)
      - ECO: mean arrival, port skew (ps)
    * - ``clk``, SS
-     - 329.5, 38.1
-     - 338.0, 38.9
+     - 329.3, 40.4
+     - 337.7, 41.2
    * - ``clk``, FF
-     - 201.1, 30.9
-     - 206.0, 31.3
+     - 201.2, 32.2
+     - 206.2, 32.9
    * - ``reg_clk``, SS
-     - 72.5, 1.6
+     - 72.5, 1.7
      - 73.8, 1.7
    * - ``reg_clk``, FF
-     - 42.6, 1.5
-     - 43.2, 1.6
+     - 42.6, 1.9
+     - 43.2, 2.0
 
-The base figures are from run flow-14 and the ECO figures from run eco-03. The limit on port
+The base figures are from run flow-16 and the ECO figures from run eco-06. The limit on port
 skew is 60.2 ps for ``clk``. At TT the sign-off puts the mean ``clk`` arrival at 246.7 ps
-(base) and 252.9 ps (ECO). The descriptor registers at the west pins sit behind clock gates
+(base) and 252.8 ps (ECO). The descriptor registers at the west pins sit behind clock gates
 and arrive earliest, 38 ps ahead of the mean at SS, and the completion capture registers at
 the east pins 23 ps behind it.
 
@@ -173,8 +173,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
    :header-rows: 1
 
    * - figure
-     - base (signoff-07)
-     - ECO (signoff-08)
+     - base (signoff-09)
+     - ECO (signoff-10)
    * - static IR drop, VDD
      - 1.26% (8.8 mV)
      - 1.26% (8.8 mV)
@@ -202,32 +202,33 @@ SLVT twins and changes nothing else.
    :header-rows: 1
 
    * - figure
-     - base (flow-14)
+     - base (flow-16)
      - with the updated kit, before the ECO
-     - after the ECO (eco-03)
+     - after the ECO (eco-06)
    * - setup slack at SS (ps)
-     - +33.4
-     - -10.5 (4 endpoints into the merge window)
-     - -7.0 (1 endpoint)
+     - +22.8
+     - -17.7 (16 endpoints into the merge window)
+     - +10.2
    * - hold slack at FF (ps)
-     - +5.5
-     - +6.1
-     - +6.1
+     - +1.4
+     - +3.2
+     - +3.2
    * - pins over the 320 ps slew limit at SS
      - 0
-     - 11
-     - 11
+     - 1
+     - 1 (327.9 ps, ``scan_out3_buffer/A``)
    * - standard cells changed
      -
      -
-     - 117 Vt swaps (0.17%), none added, removed or moved
+     - 204 Vt swaps (0.33%), none added, removed or moved
    * - SLVT share
-     - 16.6%
+     - 16.4%
      -
-     - 16.7%
+     - 16.8%
 
-The ECO database is therefore not signed off. It keeps the base's outline, pins, macros,
-placement and wires; only the Vt of 117 logic cells differs.
+The ECO database is therefore not signed off (signoff-10 ends open on that one slew pin).
+It keeps the base's outline, pins, macros, placement and wires; only the Vt of 204 logic
+cells differs.
 
 Rebuilding the databases
 ------------------------

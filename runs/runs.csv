@@ -19,3 +19,4 @@ flow-15,2026-12-23,grt (clean make signoff at 1b72b11; stopped in global route t
 eco-04,2026-12-23,kit-update ECO by resize and buffer on flow-14 (estimate +15.1 ps; route stopped at DRT-1231 retry),15.1,0.0,6.5,,,,,
 flow-16,2026-12-23,final (clean make signoff at 8066691; signoff-09 SIGNOFF PASS; 16 of 19 SRAM pins in window),22.8,0.0,1.4,0,0,9048,62768,56.2
 eco-05,2026-12-23,kit-update ECO with resize and route on flow-16 (route left 422 violations; no database),10.2,0.0,3.2,,422,,,
+eco-06,2026-12-23,kit-update ECO of Vt swaps on flow-16 (204 swaps; signoff-10 SIGNOFF OPEN on one slew pin),10.2,0.0,3.2,0,0,9048,62768,56.2

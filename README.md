@@ -10,45 +10,44 @@ SRAM macros.
 
 ![routed design](doc/images/routed_small.png)
 
-The design is not yet signed off. One `make signoff` from a fresh clone of commit e059260
-with an empty build folder built the base (run flow-14) and gave SIGNOFF PASS in run
-signoff-07, in both modes at SS, TT and FF, and our own checks passed on it except the SRAM
-clock window of `make port-clocks`, with 10 of 19 SRAM clock pins inside 20 to 30 ps ahead
-of the mean. The
-kit-update ECO on that database (run eco-03, sign-off signoff-08) is not signed off: after
-117 Vt swaps, setup at SS misses by 7.0 ps on one path and 11 pins are over the slew limit,
-and the ECO script cannot yet resize or buffer. Release 1.0 has therefore not been made.
-Commit 3195688 and later add a trim of the SRAM clock buffers at global route, tried through
-global route only, so the figures below come from commit e059260.
+The design is not yet signed off. One `make signoff` from a fresh clone of commit 8066691
+with an empty build folder built the base (run flow-16) and gave SIGNOFF PASS in run
+signoff-09, in both modes at SS, TT and FF, and our own checks passed on it except the SRAM
+clock window of `make port-clocks`, with 16 of 19 SRAM clock pins inside 20 to 30 ps ahead
+of the mean. The kit-update ECO of that commit, which also resized, buffered and routed again
+(run eco-05), left 422 router violations and wrote no database. The ECO was then taken back
+to Vt swaps alone (commit 7123963) and run on the flow-16 base (run eco-06). Its sign-off
+(signoff-10) meets setup and hold and every other check but one: one pin is over the slew
+limit (327.9 ps against 320 ps), so it ends SIGNOFF OPEN. Release 1.0 has not been made.
 
 ## Targets and results
 
 The base column is the database built on the kit as installed, the ECO column the same
-database after the kit update. The base column comes from runs flow-14 and signoff-07, the
-ECO column from runs eco-03 and signoff-08, unless a cell names another run. SRAM timing and power rest on the kit's
+database after the kit update. The base column comes from runs flow-16 and signoff-09, the
+ECO column from runs eco-06 and signoff-10, unless a cell names another run. SRAM timing and power rest on the kit's
 typical-only macro views, so figures that involve the macros are estimates.
 
 | target | specification | base | ECO |
 |---|---|---|---|
-| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +33.4 ps at SS, extracted | **-7.0 ps at SS** (1 endpoint) |
-| hold | no violation at SS and FF, 10 ps uncertainty | +10.9 ps at SS, +5.5 ps at FF | +10.9 ps at SS, +6.1 ps at FF |
-| slew | at most 320 ps (the sign-off's bar) | met, worst 309.0 ps at SS | **11 pins over at SS, up to 330.5 ps** |
+| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +22.8 ps at SS, extracted | +10.2 ps at SS |
+| hold | no violation at SS and FF, 10 ps uncertainty | +13.8 ps at SS, +1.4 ps at FF | +15.4 ps at SS, +3.2 ps at FF |
+| slew | at most 320 ps (the sign-off's bar) | met, worst 306.7 ps at SS | **1 pin over at SS, 327.9 ps** (`scan_out3_buffer/A`) |
 | port budgets | rail completions 65%, rail commands 45%, host 40%, status 50%, register port 50% | met in both modes | met in both modes |
-| port register skew of `clk` | at most 5% of the period (60.2 ps) | 38.1 ps at SS | 38.9 ps at SS |
-| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | **10 of 19 inside** (6.0 to 35.4 ps) | **8 of 19 inside** |
+| port register skew of `clk` | at most 5% of the period (60.2 ps) | 40.4 ps at SS | 41.2 ps at SS |
+| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | **16 of 19 inside** (12.0 to 27.8 ps) | **17 of 19 inside** (10.2 to 27.8 ps) |
 | sustained stripe rate | at least 95 per 100 cycles | 100 | same netlist |
 | completion stall cycles | 0 | 0 | same netlist |
 | one-stripe messages | one per two cycles | 50 per 100 cycles (bench run workload) | same netlist |
 | record latency east to west | at most 8 cycles | 7 | same netlist |
 | window depth W | 48 to 96, nearest 50,000 placed cells | 48 | 48 |
-| placed cells | about 50,000 | 56,952 at placement, 62,639 routed (taps and fill aside) | 62,639 |
+| placed cells | about 50,000 | 56,952 at placement, 62,768 routed (taps and fill aside) | 62,768 |
 | utilization | 52% at the floorplan | 52.2% at the floorplan, 56.2% routed (fill left out) | same |
 | outline | 1.6 tall to 1 wide, die at most 35,800 um2 | die 150.606 x 237.600 um, 35,784 um2 | same, frozen |
-| SLVT share | at most 35% of cells | 16.6% | 16.7% |
+| SLVT share | at most 35% of cells | 16.4% | 16.8% |
 | banned cells of the kit update | none | none | none |
-| cells changed by the ECO | at most 10% of standard cells | | 117 (0.17%), Vt swaps only |
+| cells changed by the ECO | at most 10% of standard cells | | 204 (0.33%), Vt swaps only |
 | scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,205 to 1,206 and 1 x 82 flops, all shifting | same |
-| static IR drop | at most 3% per net | VDD 1.26% (8.8 mV), VSS 1.18% (8.3 mV) | VDD 1.26%, VSS 1.18% |
+| static IR drop | at most 3% per net | 1.26% (8.8 mV) on the worse net | 1.26% (8.8 mV) |
 | power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.8 mW |
 | DRC and LVS | no class beyond a stock block's | clean | clean |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | same |
@@ -61,10 +60,11 @@ typical-only macro views, so figures that involve the macros are estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS with a Vt-swap ECO on
   the routed database, the kit-update script (`eco/kit_update.py`), the kit-update ECO and
   its sign-off variant, and the hand-off views of both databases (`make views`).
-- Base sign-off: SIGNOFF PASS in run signoff-07 (28 checks passed, the rest not applicable).
+- Base sign-off: SIGNOFF PASS in run signoff-09 (28 checks passed, the rest not applicable).
   The macro views are typical only, so macro timing, power and IR drop are estimates. The
-  DRC deck ran on 77 of the die's 384 windows, and 136,362 markers in 17 rules that stock
-  blocks also break were not judged.
+  DRC deck ran on 77 of the die's 384 windows, and 136,146 markers in rules that stock
+  blocks also break were not judged. The views were last built in run flow-14; flow-16 was
+  stopped before `make views`, to run the ECO again.
 - Our own checks, run by `make signoff` on the final database: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
   floorplan and scan targets (`make check-floorplan`), the four-state reset check
@@ -73,10 +73,12 @@ typical-only macro views, so figures that involve the macros are estimates.
   (`make kit-selftest`). Each has a case that it must reject and has been seen to reject.
   All pass on the base except `port-clocks`. The block is flat, so flat timing across a
   hierarchy does not apply.
-- Open (`signoff/pending`): the ECO's setup and slew misses, which need a resize or a
-  buffer with an incremental detailed route; the SRAM clock window, where the trim at
-  global route of commit 3195688 put 18 of 19 pins inside on global-route estimates
-  (run flow-13) but is not yet routed; release 1.0.
+- Open (`signoff/pending`): the SRAM clock window (three SRAMs outside it on flow-16, the
+  record FIFO `u_fifo_lo` 12 ps ahead because its 132 um branch routes 9 ps slower than
+  global route predicts); the ECO's misses listed there with run eco-06; an ECO that can
+  resize or buffer, whose route on a routed database did not converge (eco-05); release 1.0.
+- The base's setup margin at SS is +22.8 ps on flow-16 against the plan's 40 ps for the kit
+  update (flow-14: +33.4 ps), and hold at FF is +1.4 ps, at a scan input.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
