@@ -8,6 +8,11 @@ search out to 160 um (commit 8c50c63), and the first run of the ECO that resizes
 and routes again (eco-05). An earlier clean run of commit 1b72b11 (flow-15) was stopped in
 global route to leave memory to eco-04.
 
+The ECO step failed in its route (eco-05) and wrote no database, so the ECO's sign-off had
+nothing to judge. The run was stopped there at 12:44, before ``make views``, and the ECO
+steps were run again in the same clone at commit 7123963, which takes the ECO back to Vt
+swaps (eco-06, signoff-10). The base's views were therefore not built from this run.
+
 Base sign-off
 -------------
 

@@ -18,7 +18,8 @@ of the mean. The kit-update ECO of that commit, which also resized, buffered and
 (run eco-05), left 422 router violations and wrote no database. The ECO was then taken back
 to Vt swaps alone (commit 7123963) and run on the flow-16 base (run eco-06). Its sign-off
 (signoff-10) meets setup and hold and every other check but one: one pin is over the slew
-limit (327.9 ps against 320 ps), so it ends SIGNOFF OPEN. Release 1.0 has not been made.
+limit (327.9 ps against 320 ps), so it ends SIGNOFF OPEN. Release 1.0 has not been made. Commits after 7123963 change only
+records and documents, so `make signoff` at the head builds these two databases.
 
 ## Targets and results
 
