@@ -308,7 +308,11 @@ Power and clock
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global
   route, so global route sizes the buffer beside each SRAM again (and the first buffer
-  where that is not enough) on its own parasitics. The window is checked on the routed
+  where that is not enough) on its own parasitics. It aims 23.5 ps ahead, because the
+  routed pins came 1.5 ps further ahead than that figure on average (flow-16). A branch
+  wire over 110 um aims 10 ps further ahead, because the record FIFO's 132 um branch
+  routed 9 ps later than its global-route figure in flow-16 (127 um of wire and 25 fF
+  where the estimate had 95 um and 22 fF). The window is checked on the routed
   database by ``make port-clocks``. Clock buffers and
   flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
@@ -340,8 +344,10 @@ Cells and the kit update
 - The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
   its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
   flop keeps its Vt and its next drive is a site wider. The base therefore repairs slew and
-  capacitance at global route with a 15% margin, and its SRAM branches no longer load the
-  register tree's nets, which in flow-12 raised the port skew from 38.6 to 58.4 ps.
+  capacitance at global route with a margin, and its SRAM branches no longer load the
+  register tree's nets, which in flow-12 raised the port skew from 38.6 to 58.4 ps. A 15%
+  slew margin left the last flop of scan chain 3 at 305 ps after extraction and 328 ps
+  after the update (flow-16, eco-06), so slew keeps 25% and capacitance 15%.
 
 Verification
 ------------

@@ -57,7 +57,7 @@ utl::teeFileEnd
 # The clock-tree estimate places each SRAM's clock pins within about 9 ps of their offset at
 # global route, more than half the window of 20 to 30 ps ahead of the mean at FF (flow-13). The
 # buffer beside each SRAM is therefore sized again on global-route parasitics, every size tried
-# under a fresh estimate, and where that leaves a pin more than 3 ps from the aim, the first
+# under a fresh estimate, and where that leaves a pin more than 1.5 ps from the aim, the first
 # buffer of its branch as well. It is done before hold repair sees the SRAM inputs. The router's
 # incremental mode stays open over the swaps, and a placement estimate clears the swapped nets
 # before legalization, or the next repair stops on EST-0104 (inconsistent parasitics state).
@@ -89,9 +89,33 @@ dict for {inst pins} $sram_clocks {
     dict set first_buffers $inst $first
 }
 
-# Repair and the incremental routes after the trim put the pins about 3.5 ps further ahead in
-# flow-13, so the trim aims 22 ps ahead to end global route near 25.
-set target [expr {[mean_flop_arrival] - 22.0}]
+# Routed, the SRAM clock pins came 1.5 ps further ahead than the trim's figure on average in
+# flow-16 (spread -3.2 to +5.6 ps over 18 SRAMs), so the trim aims 23.5 ps ahead to land them in
+# the middle of the window. The branch to u_record_queue.u_fifo_lo, 132 um from a trunk net,
+# came 9.1 ps later instead. Its route ran 127 um of wire against the estimate's 95 um and took
+# 25 fF where the estimate had 22 fF, so its wire stage was 16 ps slower than estimated. In
+# flow-14 its 106 um branch came 12.4 ps later, while in flow-16 the 103 um branch of the context
+# store came 5 ps further ahead, so length alone does not predict the error. Branches over
+# 110 um, only this one in flow-16, aim 10 ps further ahead.
+set mean [mean_flop_arrival]
+set aim_ahead 23.5
+set long_branch 110000
+set long_branch_allowance 10.0
+
+# The branch wire runs from the first buffer to the SRAM's clock pins.
+set targets {}
+dict for {inst pins} $sram_clocks {
+    set first_box [[dict get $first_buffers $inst] getBBox]
+    set pin_box [[lindex $pins 0] getBBox]
+    set length [expr {abs([$first_box xMin] - [$pin_box xMin]) + abs([$first_box yMin] - [$pin_box yMin])}]
+    set ahead $aim_ahead
+    if {$length > $long_branch} {
+        set ahead [expr {$aim_ahead + $long_branch_allowance}]
+    }
+    dict set targets $inst [expr {$mean - $ahead}]
+    dict set branch_lengths $inst $length
+}
+
 set trim_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -116,7 +140,7 @@ proc trim_buffers {buffers} {
         set best ""
         set best_error 1e12
         dict for {size arrival} [dict get $size_arrivals $inst] {
-            set error [expr {abs($arrival - $::target)}]
+            set error [expr {abs($arrival - [dict get $::targets $inst])}]
             if {$error < $best_error} {
                 set best $size
                 set best_error $error
@@ -129,23 +153,35 @@ proc trim_buffers {buffers} {
     return $errors
 }
 
+# A pin left more than 1.5 ps from its aim takes its first buffer through the sizes as well, and
+# then its last buffer again under the first's new size.
 global_route -start_incremental
 set errors [trim_buffers $last_buffers]
 set missing {}
 dict for {inst error} $errors {
-    if {$error > 3.0} {
+    if {$error > 1.5} {
         dict set missing $inst [dict get $first_buffers $inst]
     }
 }
 if {[dict size $missing] > 0} {
-    trim_buffers $missing
+    set errors [trim_buffers $missing]
+    set again {}
+    dict for {inst error} $errors {
+        if {$error > 1.5} {
+            dict set again $inst [dict get $last_buffers $inst]
+        }
+    }
+    if {[dict size $again] > 0} {
+        trim_buffers $again
+    }
 }
 set trim_report [open $reports/grt_sram_clocks.txt w]
-puts $trim_report [format "aim %.1f ps at FF, 22 ps ahead of the mean on global-route estimates" $target]
+puts $trim_report [format "mean clk arrival at the flops %.1f ps at FF on global-route estimates" $mean]
 dict for {inst pins} $sram_clocks {
-    set line [format "%-40s %6.1f ps from the aim, %s then %s" [$inst getName] \
-        [expr {[sram_arrival $pins] - $target}] [[[dict get $first_buffers $inst] getMaster] getName] \
-        [[[dict get $last_buffers $inst] getMaster] getName]]
+    set target [dict get $targets $inst]
+    set line [format "%-40s aim %4.1f ps ahead, %6.1f ps from the aim, branch %5.1f um, %s then %s" [$inst getName] \
+        [expr {$mean - $target}] [expr {[sram_arrival $pins] - $target}] [expr {[dict get $branch_lengths $inst] / 1000.0}] \
+        [[[dict get $first_buffers $inst] getMaster] getName] [[[dict get $last_buffers $inst] getMaster] getName]]
     puts $line
     puts $trim_report $line
 }
@@ -158,9 +194,11 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTE
 # Placement estimates hid slew misses of up to 146 ps on nets of 10 to 92 loads, so the design is
 # repaired again on the routed lengths. scan_en is already buffered by then. The kit update adds up
-# to 15% of wire capacitance, and in eco-02 it took two flop outputs of the merge window from
-# within the limit to 332 ps against 320 ps at SS, so slew and capacitance keep a 15% margin.
-repair_design -slew_margin 15 -cap_margin 15
+# to 15% of wire capacitance. With a 15% margin here, the 97 um net from the last flop of scan
+# chain 3 to its port buffer had 305 ps of slew at SS after extraction in flow-16, and 328 ps
+# against 320 ps after the kit update (eco-06), which a Vt swap cannot mend on a flop. Slew
+# therefore keeps a 25% margin. Capacitance kept its 15% (worst 16.2 fF of 23.0 fF routed).
+repair_design -slew_margin 25 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
