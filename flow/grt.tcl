@@ -29,6 +29,28 @@ repair_design
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# SCAN-OUT BUFFERS
+# Stitching puts the buffer of a tied scan_out port at its pin. Chain 3 ends at a merge window
+# flop north of the stripe table row, so its SDFHx1 drove 97 um of wire to that buffer, which no
+# repair here ever saw as a miss: 305 ps of slew at SS after extraction in flow-16 and 328 ps
+# after the kit update. A buffer more than 40 um from the flop that feeds it moves beside the
+# flop and drives the long wire itself.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set buffer [$block findInst scan_out${chain}_buffer]
+    if {$buffer eq "NULL"} continue
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40000} {
+            $buffer setLocation $x $y
+            puts [format "scan_out%d buffer moved from (%.1f, %.1f) to the flop at (%.1f, %.1f)" $chain \
+                [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 
