@@ -20,3 +20,5 @@ eco-04,2026-12-23,kit-update ECO by resize and buffer on flow-14 (estimate +15.1
 flow-16,2026-12-23,final (clean make signoff at 8066691; signoff-09 SIGNOFF PASS; 16 of 19 SRAM pins in window),22.8,0.0,1.4,0,0,9048,62768,56.2
 eco-05,2026-12-23,kit-update ECO with resize and route on flow-16 (route left 422 violations; no database),10.2,0.0,3.2,,422,,,
 eco-06,2026-12-23,kit-update ECO of Vt swaps on flow-16 (204 swaps; signoff-10 SIGNOFF OPEN on one slew pin),10.2,0.0,3.2,0,0,9048,62768,56.2
+flow-17,2026-12-23,final (clean make signoff at 0ccfa27; signoff-11 SIGNOFF PASS; 18 of 19 SRAMs in window),22.0,0.0,3.3,0,0,9057,62868,56.3
+eco-07,2026-12-23,kit-update ECO of Vt swaps on flow-17 (182 swaps; before -19.1 ps; signoff-12 failed only on a stale pending row),16.7,0.0,3.9,0,0,9057,62868,56.3
