@@ -105,9 +105,10 @@ First review
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - pass: hold +5.5 ps at FF extracted after 3,257 hold buffers (flow-14, signoff-07);
+     - pass: hold +3.3 ps at FF extracted after 3,474 hold buffers (flow-17, signoff-11);
        in a flow-13 try about 160 of 3,864 drove an SRAM input directly. The SRAM pins sit
-       6 to 35 ps ahead, 10 of 19 inside the window (``port-clocks`` pending)
+       20.5 to 30.3 ps ahead, 18 of 19 inside the window (``port-clocks`` pending on
+       ``u_fifo_hi``, 0.3 ps beyond it)
 
 Second review
 -------------

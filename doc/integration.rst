@@ -104,23 +104,24 @@ Port skew is the largest distance of a port register's clock arrival from the me
      - base: mean arrival, port skew (ps)
      - ECO: mean arrival, port skew (ps)
    * - ``clk``, SS
-     - 329.3, 40.4
-     - 337.7, 41.2
+     - 333.0, 42.1
+     - 341.7, 43.2
    * - ``clk``, FF
-     - 201.2, 32.2
-     - 206.2, 32.9
+     - 204.2, 33.9
+     - 209.2, 34.6
    * - ``reg_clk``, SS
-     - 72.5, 1.7
-     - 73.8, 1.7
+     - 72.5, 1.5
+     - 73.8, 1.5
    * - ``reg_clk``, FF
-     - 42.6, 1.9
-     - 43.2, 2.0
+     - 42.6, 1.8
+     - 43.2, 1.8
 
-The base figures are from run flow-16 and the ECO figures from run eco-06. The limit on port
-skew is 60.2 ps for ``clk``. At TT the sign-off puts the mean ``clk`` arrival at 246.7 ps
-(base) and 252.8 ps (ECO). The descriptor registers at the west pins sit behind clock gates
-and arrive earliest, 38 ps ahead of the mean at SS, and the completion capture registers at
-the east pins 23 ps behind it.
+The base figures are from run flow-17 and the ECO figures from run eco-07, and the sign-off
+of each run reads the same mean and port skew at SS. The limit on port skew is 60.2 ps for
+``clk``. At TT the sign-off puts the mean ``clk`` arrival at 249.9 ps (base) and 256.2 ps
+(ECO). The descriptor registers at the west pins sit behind clock gates and arrive earliest,
+42 ps ahead of the mean at SS, and the completion capture registers at the east pins 25 ps
+behind it.
 
 Resets
 ------
@@ -173,8 +174,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
    :header-rows: 1
 
    * - figure
-     - base (signoff-09)
-     - ECO (signoff-10)
+     - base (signoff-11)
+     - ECO (signoff-12)
    * - static IR drop, VDD
      - 1.26% (8.8 mV)
      - 1.26% (8.8 mV)
@@ -196,39 +197,39 @@ sequential cell, and raises wire capacitance per unit length by 15% on M1 to M3 
 to M7. ``eco/kit_update.py`` derives the ban list (249 cells), the routing layers' RC and the
 extraction rules from the installed platform into ``build/kit``. The ECO starts from the
 base's final database, swaps logic cells on the paths that the update made slow to their
-SLVT twins and changes nothing else.
+SLVT twins and changes nothing else. It does not yet resize, buffer or route again: those
+steps were tried (runs eco-04 and eco-05) and their detailed route did not converge.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (flow-16)
+     - base (flow-17)
      - with the updated kit, before the ECO
-     - after the ECO (eco-06)
+     - after the ECO (eco-07)
    * - setup slack at SS (ps)
-     - +22.8
-     - -17.7 (16 endpoints into the merge window)
-     - +10.2
+     - +22.0
+     - -19.1 (11 endpoints into the merge window)
+     - +16.7
    * - hold slack at FF (ps)
-     - +1.4
-     - +3.2
-     - +3.2
-   * - pins over the 320 ps slew limit at SS
-     - 0
-     - 1
-     - 1 (327.9 ps, ``scan_out3_buffer/A``)
+     - +3.3
+     - +3.9
+     - +3.9
+   * - worst slew at SS (ps, limit 320)
+     - 292.5
+     - within the limit
+     - 314.4
    * - standard cells changed
      -
      -
-     - 204 Vt swaps (0.33%), none added, removed or moved
+     - 182 Vt swaps (0.27%), none added, removed or moved
    * - SLVT share
      - 16.4%
      -
-     - 16.8%
+     - 16.7%
 
-The ECO database is therefore not signed off (signoff-10 ends open on that one slew pin).
-It keeps the base's outline, pins, macros, placement and wires; only the Vt of 204 logic
-cells differs.
+The ECO database keeps the base's outline, pins, macros, placement and wires. Only the Vt of
+182 logic cells differs.
 
 Rebuilding the databases
 ------------------------

@@ -335,7 +335,9 @@ Cells and the kit update
 - The base closed at +22.1 ps (run signoff-05), and the update cost its worst path 38.5 ps,
   all of it in the merge window's one-cycle loop (run eco-01). Swapping 131 logic cells
   (0.2%) on those paths to SLVT closed it at +1.7 ps with no cell moved, so the base keeps
-  its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way.
+  its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way. In run flow-17
+  the base closed at +22.0 ps, the update took 11 merge-window endpoints to -19.1 ps, and
+  182 swaps (0.27%) closed them at +16.7 ps (eco-07), so the 40 ps was not put back.
 - What swaps leave (a flop output over the slew limit, a path with no cell left to swap)
   needs a resized driver or a buffer, and so legalization and a new detailed route. That
   step was tried (runs eco-04 and eco-05) and is not yet part of the ECO: the router reworks

@@ -1,5 +1,5 @@
-flow-17 and signoff-11 to signoff-12: clean make signoff with the long-branch aim and the scan-out buffer
-=======================================================================================================
+flow-17 and signoff-11 to signoff-14: clean make signoff with the long-branch aim and the scan-out buffer, and the release runs
+===============================================================================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of commit 0ccfa27 with an
 empty build folder and eight threads, from 14:42 on 2026-12-23. It builds the base, its
@@ -199,3 +199,22 @@ signoff-12 passed every check but one: ``electrical`` failed because the pending
 ECO's slew miss of eco-06 no longer matched a failure ("nothing fails under the pending row
 ... remove the row"). The row was removed afterwards. The ECO's ``port-clocks`` has the same
 single SRAM outside as the base.
+
+Release runs (signoff-13 and signoff-14)
+----------------------------------------
+
+After the row was removed (commit 436a84e), ``signoff run ... --release`` ran on both
+databases of this build, the base as signoff-13 and the ECO as signoff-14, each with seven
+threads, from 17:02 to 17:18. Neither database was rebuilt. The ``record`` check compared each
+run's figures with the ones that flow-17 wrote to runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rendezvous_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rendezvous_engine-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars do not include our own checks, so ``port-clocks`` stays open in
+signoff/pending for both databases.

@@ -10,43 +10,45 @@ SRAM macros.
 
 ![routed design](doc/images/routed_small.png)
 
-The design is not yet signed off. One `make signoff` from a fresh clone of commit 8066691
-with an empty build folder built the base (run flow-16) and gave SIGNOFF PASS in run
-signoff-09, in both modes at SS, TT and FF, and our own checks passed on it except the SRAM
-clock window of `make port-clocks`, with 16 of 19 SRAM clock pins inside 20 to 30 ps ahead
-of the mean. The kit-update ECO of that commit, which also resized, buffered and routed again
-(run eco-05), left 422 router violations and wrote no database. The ECO was then taken back
-to Vt swaps alone (commit 7123963) and run on the flow-16 base (run eco-06). Its sign-off
-(signoff-10) meets setup and hold and every other check but one: one pin is over the slew
-limit (327.9 ps against 320 ps), so it ends SIGNOFF OPEN. Release 1.0 has not been made. Commits after 7123963 change only
-records and documents, so `make signoff` at the head builds these two databases.
+Release 1.0 is built from commit 0ccfa27. One `make signoff`
+from a fresh clone of that commit with an empty build folder built the base (run flow-17), the
+kit-update ECO on it (run eco-07) and the views of both. The base gave SIGNOFF PASS in run
+signoff-11, and `signoff run ... --release` gave SIGNOFF PASS in run signoff-13. The ECO's
+sign-off in the same make run (signoff-12) failed only on a pending row that its fix had made
+stale. With that row removed (commit 436a84e, which changes only records and the pending list),
+`--release` on the ECO gave SIGNOFF PASS in run signoff-14. Our own
+checks pass on both databases except the SRAM clock window of `make port-clocks`: 18 of 19
+SRAMs are inside 20 to 30 ps ahead of the mean, and `u_record_queue.u_fifo_hi` sits at 30.3 ps
+on the base and 31.0 ps on the ECO. That is the window's third miss, so it stays open in
+`signoff/pending` with its cause, as below.
 
 ## Targets and results
 
 The base column is the database built on the kit as installed, the ECO column the same
-database after the kit update. The base column comes from runs flow-16 and signoff-09, the
-ECO column from runs eco-06 and signoff-10, unless a cell names another run. SRAM timing and power rest on the kit's
-typical-only macro views, so figures that involve the macros are estimates.
+database after the kit update. The base column comes from runs flow-17 and signoff-11, the
+ECO column from runs eco-07 and signoff-12, unless a cell names another run. SRAM timing and
+power rest on the kit's typical-only macro views, so figures that involve the macros are
+estimates.
 
 | target | specification | base | ECO |
 |---|---|---|---|
-| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +22.8 ps at SS, extracted | +10.2 ps at SS |
-| hold | no violation at SS and FF, 10 ps uncertainty | +13.8 ps at SS, +1.4 ps at FF | +15.4 ps at SS, +3.2 ps at FF |
-| slew | at most 320 ps (the sign-off's bar) | met, worst 306.7 ps at SS | **1 pin over at SS, 327.9 ps** (`scan_out3_buffer/A`) |
+| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +22.0 ps at SS, extracted | +16.7 ps at SS (-19.1 ps before the ECO) |
+| hold | no violation at SS and FF, 10 ps uncertainty | +17.0 ps at SS, +3.3 ps at FF | +18.3 ps at SS, +3.9 ps at FF |
+| slew | at most 320 ps (the sign-off's bar) | met, worst 292.5 ps at SS | met, worst 314.4 ps at SS |
 | port budgets | rail completions 65%, rail commands 45%, host 40%, status 50%, register port 50% | met in both modes | met in both modes |
-| port register skew of `clk` | at most 5% of the period (60.2 ps) | 40.4 ps at SS | 41.2 ps at SS |
-| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | **16 of 19 inside** (12.0 to 27.8 ps) | **17 of 19 inside** (10.2 to 27.8 ps) |
+| port register skew of `clk` | at most 5% of the period (60.2 ps) | 42.1 ps at SS | 43.2 ps at SS |
+| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | **18 of 19 inside** (20.4 to 30.3 ps) | **18 of 19 inside** (20.8 to 31.0 ps) |
 | sustained stripe rate | at least 95 per 100 cycles | 100 | same netlist |
 | completion stall cycles | 0 | 0 | same netlist |
 | one-stripe messages | one per two cycles | 50 per 100 cycles (bench run workload) | same netlist |
 | record latency east to west | at most 8 cycles | 7 | same netlist |
 | window depth W | 48 to 96, nearest 50,000 placed cells | 48 | 48 |
-| placed cells | about 50,000 | 56,952 at placement, 62,768 routed (taps and fill aside) | 62,768 |
-| utilization | 52% at the floorplan | 52.2% at the floorplan, 56.2% routed (fill left out) | same |
+| placed cells | about 50,000 | 56,786 synthesized, 62,868 routed (taps and fill aside) | 62,868 |
+| utilization | 52% at the floorplan | 52.2% at the floorplan, 56.3% routed (fill left out) | same |
 | outline | 1.6 tall to 1 wide, die at most 35,800 um2 | die 150.606 x 237.600 um, 35,784 um2 | same, frozen |
-| SLVT share | at most 35% of cells | 16.4% | 16.8% |
+| SLVT share | at most 35% of cells | 16.4% | 16.7% |
 | banned cells of the kit update | none | none | none |
-| cells changed by the ECO | at most 10% of standard cells | | 204 (0.33%), Vt swaps only |
+| cells changed by the ECO | at most 10% of standard cells | | 182 (0.27%), Vt swaps only |
 | scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,205 to 1,206 and 1 x 82 flops, all shifting | same |
 | static IR drop | at most 3% per net | 1.26% (8.8 mV) on the worse net | 1.26% (8.8 mV) |
 | power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.8 mW |
@@ -58,28 +60,33 @@ typical-only macro views, so figures that involve the macros are estimates.
 - Done: the interface specification and plan (`doc/`), the review table, integration
   notes, two Murphi models and a transaction-level reference model, the full RTL at
   W = 48 with all 19 macros (frozen), the self-checking testbench (ten runs), constraints
-  for modes `func` and `shift`, our own flow from synthesis to GDS with a Vt-swap ECO on
-  the routed database, the kit-update script (`eco/kit_update.py`), the kit-update ECO and
-  its sign-off variant, and the hand-off views of both databases (`make views`).
-- Base sign-off: SIGNOFF PASS in run signoff-09 (28 checks passed, the rest not applicable).
-  The macro views are typical only, so macro timing, power and IR drop are estimates. The
-  DRC deck ran on 77 of the die's 384 windows, and 136,146 markers in rules that stock
-  blocks also break were not judged. The views were last built in run flow-14; flow-16 was
-  stopped before `make views`, to run the ECO again.
-- Our own checks, run by `make signoff` on the final database: banned cells, SLVT share and
+  for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
+  (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
+  of both databases (`make views`, built in flow-17).
+- Sign-off: base SIGNOFF PASS in signoff-11 and, with `--release`, in signoff-13; ECO
+  SIGNOFF PASS with `--release` in signoff-14, against the same locked limits. The macro
+  views are typical only, so macro timing, power and IR drop are estimates. The DRC deck ran
+  on 77 of the die's 384 windows, and 135,324 markers in rules that stock blocks also break
+  were not judged.
+- Our own checks, run by `make signoff` on the final databases: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
   floorplan and scan targets (`make check-floorplan`), the four-state reset check
   (`make four-state`), clock arrival at the port registers and SRAMs (`make port-clocks`),
   the ECO's change count and ban list (`make eco-check`) and the kit script's refusals
   (`make kit-selftest`). Each has a case that it must reject and has been seen to reject.
-  All pass on the base except `port-clocks`. The block is flat, so flat timing across a
-  hierarchy does not apply.
-- Open (`signoff/pending`): the SRAM clock window (three SRAMs outside it on flow-16, the
-  record FIFO `u_fifo_lo` 12 ps ahead because its 132 um branch routes 9 ps slower than
-  global route predicts); the ECO's misses listed there with run eco-06; an ECO that can
-  resize or buffer, whose route on a routed database did not converge (eco-05); release 1.0.
-- The base's setup margin at SS is +22.8 ps on flow-16 against the plan's 40 ps for the kit
-  update (flow-14: +33.4 ps), and hold at FF is +1.4 ps, at a scan input.
+  `make eco-timing` times the ECO in both modes at SS and FF. It has no planted case, and was
+  seen to fail on eco-06's slew miss. All pass on both databases except `port-clocks`. The block is flat, so flat timing across a hierarchy does not apply.
+- Open (`signoff/pending`): the SRAM clock window. `u_record_queue.u_fifo_hi` is 0.3 ps
+  beyond it on the base and 1.0 ps on the ECO, because its branch routes about 7 ps further
+  ahead than the global-route trim predicts (5.6 ps in flow-16). flow-14, flow-16 and
+  flow-17 are three attempts, so it is listed with its best figure. A per-SRAM correction
+  taken from the last routed run is the next step.
+- Not done: the ECO only swaps Vt. Resizing, buffering and hold buffers with a new detailed
+  route were tried (eco-04, eco-05) and the route did not converge, so the ECO relies on the
+  base's margins (setup +22.0 ps, slew repaired with a 25% margin) and made 182 swaps.
+- The base's setup margin at SS is +22.0 ps against the plan's 40 ps for the kit update.
+  The update took it to -19.1 ps, which the ECO closed with 0.27% of the cells, so the
+  margin was not raised.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
