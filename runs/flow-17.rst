@@ -168,7 +168,10 @@ of its 33.5 ps with both of its buffers at BUFx12f. That SRAM routed 7.9 ps late
 figure (flow-16: 9.1 ps) and now lands at 22.6 ps. The other 18 came 1.0 ps further ahead on
 average, with a spread from -4.2 to +7.2 ps. The largest was ``u_fifo_hi`` at +7.2 ps
 (flow-16: +5.6 ps), which puts its read clock 0.3 ps beyond the window. The routed error of a
-branch is therefore not random from run to run for these two SRAMs. It is the third attempt
+branch is therefore not random from run to run for these two SRAMs. Timed at FF on a fresh global
+route of this run's database and on the routed database, the wire stage of ``u_fifo_hi``'s
+branch was 4.4 ps faster routed (11.7 fF against 16.0 fF on the estimate) and the net from its
+last buffer to the two clock pins 3.8 ps faster. It is the third attempt
 at the window (flow-14: 10 of 19, flow-16: 16 of 19), so the miss stays in signoff/pending
 with its figure. A correction per SRAM taken from the last routed run would be the next step.
 
