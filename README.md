@@ -26,7 +26,8 @@ on the base and 31.0 ps on the ECO. That is the window's third miss, so it stays
 
 The base column is the database built on the kit as installed, the ECO column the same
 database after the kit update. The base column comes from runs flow-17 and signoff-11, the
-ECO column from runs eco-07 and signoff-12, unless a cell names another run. SRAM timing and
+ECO column from runs eco-07 and signoff-14 (signoff-12 read the same figures), unless a cell
+names another run. SRAM timing and
 power rest on the kit's typical-only macro views, so figures that involve the macros are
 estimates.
 
