@@ -111,18 +111,36 @@ dict for {inst pins} $sram_clocks {
     dict set first_buffers $inst $first
 }
 
-# Routed, the SRAM clock pins came 1.5 ps further ahead than the trim's figure on average in
-# flow-16 (spread -3.2 to +5.6 ps over 18 SRAMs), so the trim aims 23.5 ps ahead to land them in
-# the middle of the window. The branch to u_record_queue.u_fifo_lo, 132 um from a trunk net,
-# came 9.1 ps later instead. Its route ran 127 um of wire against the estimate's 95 um and took
-# 25 fF where the estimate had 22 fF, so its wire stage was 16 ps slower than estimated. In
-# flow-14 its 106 um branch came 12.4 ps later, while in flow-16 the 103 um branch of the context
-# store came 5 ps further ahead, so length alone does not predict the error. Branches over
-# 110 um, only this one in flow-16, aim 10 ps further ahead.
+# Routed, each SRAM's pins land a fixed distance from the trim's figure on global-route
+# parasitics, the same within 1.6 ps in flow-16 and flow-17 although the trim chose other sizes,
+# while the distances range from -8.5 to +6.4 ps between SRAMs. The branch of
+# u_record_queue.u_fifo_hi, for example, routed with 11.7 fF against the estimate's 16.0 fF in
+# flow-17. The trim therefore aims each SRAM at the middle of the window less its mean distance
+# in those two runs (ps, positive is further ahead routed). The figures hold while the placement
+# and the clock tree stay as they are, and an SRAM without one aims at the middle.
 set mean [mean_flop_arrival]
-set aim_ahead 23.5
-set long_branch 110000
-set long_branch_allowance 10.0
+set window_middle 25.0
+set routed_drift {
+    u_command_queue_0.u_fifo.u_macro       2.5
+    u_command_queue_1.u_fifo.u_macro      -3.7
+    u_command_queue_2.u_fifo.u_macro      -0.2
+    u_command_queue_3.u_fifo.u_macro       1.8
+    u_context_store.u_ram.u_macro          4.6
+    u_progress_counter_0.u_bank0.u_macro   4.6
+    u_progress_counter_0.u_bank1.u_macro  -1.2
+    u_progress_counter_1.u_bank0.u_macro  -1.4
+    u_progress_counter_1.u_bank1.u_macro  -1.8
+    u_progress_counter_2.u_bank0.u_macro   1.8
+    u_progress_counter_2.u_bank1.u_macro   2.6
+    u_progress_counter_3.u_bank0.u_macro   2.8
+    u_progress_counter_3.u_bank1.u_macro  -0.1
+    u_record_queue.u_fifo_hi.u_macro       6.4
+    u_record_queue.u_fifo_lo.u_macro      -8.5
+    u_stripe_table.u_ram0.u_macro         -1.2
+    u_stripe_table.u_ram1.u_macro          0.4
+    u_stripe_table.u_ram2.u_macro          2.5
+    u_stripe_table.u_ram3.u_macro          2.1
+}
 
 # The branch wire runs from the first buffer to the SRAM's clock pins.
 set targets {}
@@ -130,9 +148,9 @@ dict for {inst pins} $sram_clocks {
     set first_box [[dict get $first_buffers $inst] getBBox]
     set pin_box [[lindex $pins 0] getBBox]
     set length [expr {abs([$first_box xMin] - [$pin_box xMin]) + abs([$first_box yMin] - [$pin_box yMin])}]
-    set ahead $aim_ahead
-    if {$length > $long_branch} {
-        set ahead [expr {$aim_ahead + $long_branch_allowance}]
+    set ahead $window_middle
+    if {[dict exists $routed_drift [$inst getName]]} {
+        set ahead [expr {$window_middle - [dict get $routed_drift [$inst getName]]}]
     }
     dict set targets $inst [expr {$mean - $ahead}]
     dict set branch_lengths $inst $length
