@@ -308,11 +308,12 @@ Power and clock
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global
   route, so global route sizes the buffer beside each SRAM again (and the first buffer
-  where that is not enough) on its own parasitics. It aims 23.5 ps ahead, because the
-  routed pins came 1.5 ps further ahead than that figure on average (flow-16). A branch
-  wire over 110 um aims 10 ps further ahead, because the record FIFO's 132 um branch
-  routed 9 ps later than its global-route figure in flow-16 (127 um of wire and 25 fF
-  where the estimate had 95 um and 22 fF). The window is checked on the routed
+  where that is not enough) on its own parasitics. Routed, each SRAM's pins land a fixed
+  distance from that figure, which differed by at most 1.6 ps between flow-16 and flow-17
+  while it ranges from -8.5 ps (the record FIFO's 132 um branch) to +6.4 ps between SRAMs.
+  The trim therefore aims each SRAM at 25 ps ahead less its mean distance in those two runs.
+  These figures hold for the present placement and clock tree, and are taken again from
+  the routed runs after either changes. The window is checked on the routed
   database by ``make port-clocks``. Clock buffers and
   flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
