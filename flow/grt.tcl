@@ -112,34 +112,35 @@ dict for {inst pins} $sram_clocks {
 }
 
 # Routed, each SRAM's pins land a fixed distance from the trim's figure on global-route
-# parasitics, the same within 1.6 ps in flow-16 and flow-17 although the trim chose other sizes,
-# while the distances range from -8.5 to +6.4 ps between SRAMs. The branch of
+# parasitics, while the distances range from -8.2 to +6.0 ps between SRAMs. The branch of
 # u_record_queue.u_fifo_hi, for example, routed with 11.7 fF against the estimate's 16.0 fF in
-# flow-17. The trim therefore aims each SRAM at the middle of the window less its mean distance
-# in those two runs (ps, positive is further ahead routed). The figures hold while the placement
-# and the clock tree stay as they are, and an SRAM without one aims at the middle.
+# flow-17. Over flow-16, flow-17 and flow-18 an SRAM's distance varied by 0.5 to 3.2 ps, and by
+# 5.1 ps for u_progress_counter_3.u_bank0, whose last buffer went from BUFx10 to BUFx6f in
+# flow-18. The trim therefore aims each SRAM at the middle of the window less its mean distance
+# in those three runs (ps, positive is further ahead routed). The figures hold while the
+# placement and the clock tree stay as they are, and an SRAM without one aims at the middle.
 set mean [mean_flop_arrival]
 set window_middle 25.0
 set routed_drift {
-    u_command_queue_0.u_fifo.u_macro       2.5
-    u_command_queue_1.u_fifo.u_macro      -3.7
-    u_command_queue_2.u_fifo.u_macro      -0.2
-    u_command_queue_3.u_fifo.u_macro       1.8
-    u_context_store.u_ram.u_macro          4.6
-    u_progress_counter_0.u_bank0.u_macro   4.6
-    u_progress_counter_0.u_bank1.u_macro  -1.2
-    u_progress_counter_1.u_bank0.u_macro  -1.4
-    u_progress_counter_1.u_bank1.u_macro  -1.8
-    u_progress_counter_2.u_bank0.u_macro   1.8
-    u_progress_counter_2.u_bank1.u_macro   2.6
-    u_progress_counter_3.u_bank0.u_macro   2.8
-    u_progress_counter_3.u_bank1.u_macro  -0.1
-    u_record_queue.u_fifo_hi.u_macro       6.4
-    u_record_queue.u_fifo_lo.u_macro      -8.5
-    u_stripe_table.u_ram0.u_macro         -1.2
-    u_stripe_table.u_ram1.u_macro          0.4
-    u_stripe_table.u_ram2.u_macro          2.5
-    u_stripe_table.u_ram3.u_macro          2.1
+    u_command_queue_0.u_fifo.u_macro        2.6
+    u_command_queue_1.u_fifo.u_macro       -2.9
+    u_command_queue_2.u_fifo.u_macro        0.0
+    u_command_queue_3.u_fifo.u_macro        2.0
+    u_context_store.u_ram.u_macro           3.9
+    u_progress_counter_0.u_bank0.u_macro    4.4
+    u_progress_counter_0.u_bank1.u_macro   -1.7
+    u_progress_counter_1.u_bank0.u_macro   -1.1
+    u_progress_counter_1.u_bank1.u_macro   -0.8
+    u_progress_counter_2.u_bank0.u_macro    1.9
+    u_progress_counter_2.u_bank1.u_macro    2.4
+    u_progress_counter_3.u_bank0.u_macro    1.1
+    u_progress_counter_3.u_bank1.u_macro    0.2
+    u_record_queue.u_fifo_hi.u_macro        6.0
+    u_record_queue.u_fifo_lo.u_macro       -8.2
+    u_stripe_table.u_ram0.u_macro          -1.3
+    u_stripe_table.u_ram1.u_macro           0.4
+    u_stripe_table.u_ram2.u_macro           2.7
+    u_stripe_table.u_ram3.u_macro           2.3
 }
 
 # The branch wire runs from the first buffer to the SRAM's clock pins.
@@ -243,6 +244,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+
+# The port budgets were read on placement estimates, when the register nearest the mean clock
+# arrival was another one than on routed parasitics. In flow-18 the reference at FF was 16.7 ps
+# later than the sign-off's, so three input ports passed hold repair here at +10.7 to +11.8 ps and
+# missed hold by up to 2.5 ps routed. The constraints are read again on global-route parasitics.
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 
 # Extraction put the routed flow-08 paths 25 ps below their global-route estimate, and the kit
 # update will take more, so setup is repaired with a 40 ps margin.
