@@ -24,3 +24,4 @@ flow-17,2026-12-23,final (clean make signoff at 0ccfa27; signoff-11 SIGNOFF PASS
 eco-07,2026-12-23,kit-update ECO of Vt swaps on flow-17 (182 swaps; before -19.1 ps; signoff-12 failed only on a stale pending row),16.7,0.0,3.9,0,0,9057,62868,56.3
 signoff-13,2026-12-23,release sign-off of the flow-17 base (--release; SIGNOFF PASS),22.0,0.0,3.3,0,0,9057,62868,56.3
 signoff-14,2026-12-23,release sign-off of the eco-07 ECO (--release; SIGNOFF PASS),16.7,0.0,3.9,0,0,9057,62868,56.3
+flow-18,2026-12-23,route (clean make signoff at 52ec806; routed hold -2.52 ps at FF on three input ports; 18 of 19 SRAMs in window),21.5,0.0,-2.5,0,0,,,
