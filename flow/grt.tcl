@@ -245,17 +245,27 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# The port budgets were read on placement estimates, when the register nearest the mean clock
-# arrival was another one than on routed parasitics. In flow-18 the reference at FF was 16.7 ps
-# later than the sign-off's, so three input ports passed hold repair here at +10.7 to +11.8 ps and
-# missed hold by up to 2.5 ps routed. The constraints are read again on global-route parasitics.
+# The port budgets take the register nearest the mean clock arrival as reference, so they are
+# read again on global-route parasitics. Read on placement estimates only, they took a reference
+# whose early arrival at FF was 16.7 ps later than the sign-off's in flow-18, and two input ports
+# that hold repair here left at +10.7 and +11.8 ps missed hold by 2.5 and 0.7 ps routed.
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Extraction put the routed flow-08 paths 25 ps below their global-route estimate, and the kit
 # update will take more, so setup is repaired with a 40 ps margin.
 repair_timing -setup -setup_margin 40 -repair_tns 100
+
+# Which register is nearest the mean still changes between global route and extraction, and
+# its early arrival at FF moved by 16.7 ps in flow-18. Core-clock input ports therefore take
+# 17 ps more hold margin in this repair, and the budgets are read again afterwards.
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {host_desc_valid host_desc_data[*] host_cpl_ready rail_cmd_ready[*] rail_cpl_valid[*]
+    rail_cpl_data[*] status_rail_up[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min -17 $core_inputs
 repair_timing -hold -hold_margin 10
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
