@@ -309,12 +309,12 @@ Power and clock
   That estimate still leaves the pins about 9 ps either side of their offset at global
   route, so global route sizes the buffer beside each SRAM again (and the first buffer
   where that is not enough) on its own parasitics. Routed, each SRAM's pins land a fixed
-  distance from that figure, which differed by at most 1.6 ps between flow-16 and flow-17
-  while it ranges from -8.5 ps (the record FIFO's 132 um branch) to +6.4 ps between SRAMs.
-  The trim therefore aims each SRAM at 25 ps ahead less its mean distance in those two runs.
-  These figures hold for the present placement and clock tree, and are taken again from
-  the routed runs after either changes. The window is checked on the routed
-  database by ``make port-clocks``. Clock buffers and
+  distance from that figure. Between SRAMs it ranges from -8.2 ps (the record FIFO's 132 um
+  branch) to +6.0 ps, while for one SRAM it varied by 0.5 to 3.2 ps over flow-16 to flow-18,
+  and by 5.1 ps where the trim chose another buffer size. The trim therefore aims each SRAM at
+  25 ps ahead less its mean distance in those runs. These figures hold for the present
+  placement and clock tree, and are taken again from the routed runs after either changes.
+  The window is checked on the routed database by ``make port-clocks``. Clock buffers and
   flops are LVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
