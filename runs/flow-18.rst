@@ -37,7 +37,9 @@ when the constraints are read. Global route read them once, on placement estimat
 paths at +10.70 and +11.84 ps, above its 10 ps margin, and left them alone. A Vt swap on the
 routed database cannot mend them, because the hold buffers on these paths are already RVT and
 the scan input path has no other cell. Global route now reads the constraints again on its own
-parasitics before timing repair (commit 21a4e01).
+parasitics before timing repair (commit 21a4e01). On a trial global route that still took
+``u_host_intake.busy[28]``, at 207.10 ps, so hold repair also gives the core-clock input
+ports 17 ps more margin, the distance that the reference moved here (commit 815d745).
 
 SRAM clock pins
 ---------------

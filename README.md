@@ -10,49 +10,46 @@ SRAM macros.
 
 ![routed design](doc/images/routed_small.png)
 
-Release 1.0 is built from commit 0ccfa27. One `make signoff`
-from a fresh clone of that commit with an empty build folder built the base (run flow-17), the
-kit-update ECO on it (run eco-07) and the views of both. The base gave SIGNOFF PASS in run
-signoff-11, and `signoff run ... --release` gave SIGNOFF PASS in run signoff-13. The ECO's
-sign-off in the same make run (signoff-12) failed only on a pending row that its fix had made
-stale. With that row removed (commit 436a84e, which changes only records and the pending list),
-`--release` on the ECO gave SIGNOFF PASS in run signoff-14. Our own
-checks pass on both databases except the SRAM clock window of `make port-clocks`: 18 of 19
-SRAMs are inside 20 to 30 ps ahead of the mean, and `u_record_queue.u_fifo_hi` sits at 30.3 ps
-on the base and 31.0 ps on the ECO. That is the window's third miss, so it stays open in
-`signoff/pending` with its cause, as below.
+The base is built from commit 815d745. One `make signoff` from a fresh clone of that commit
+with an empty build folder built it (run flow-19) and gave SIGNOFF PASS in run signoff-15, and
+`signoff run ... --release` gave SIGNOFF PASS in run signoff-17. All our own checks pass on it,
+and all 19 SRAMs have their clock pins inside the planned 20 to 30 ps window. The kit-update
+ECO on this base (run eco-08) closes setup but leaves 8 pins of one net over the 320 ps slew
+bar, so its sign-off fails (signoff-16, and signoff-18 with `--release`), and the miss stands
+in `signoff/pending`. Release 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07), is
+the last one in which both databases gave SIGNOFF PASS with `--release` (signoff-13 and
+signoff-14), and one of its SRAMs sits 0.3 ps outside the clock window.
 
 ## Targets and results
 
 The base column is the database built on the kit as installed, the ECO column the same
-database after the kit update. The base column comes from runs flow-17 and signoff-11, the
-ECO column from runs eco-07 and signoff-14 (signoff-12 read the same figures), unless a cell
-names another run. SRAM timing and
+database after the kit update. The base column comes from runs flow-19 and signoff-15 (signoff-17 read the same figures),
+the ECO column from runs eco-08 and signoff-16, unless a cell names another run. SRAM timing and
 power rest on the kit's typical-only macro views, so figures that involve the macros are
 estimates.
 
 | target | specification | base | ECO |
 |---|---|---|---|
-| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +22.0 ps at SS, extracted | +16.7 ps at SS (-19.1 ps before the ECO) |
-| hold | no violation at SS and FF, 10 ps uncertainty | +17.0 ps at SS, +3.3 ps at FF | +18.3 ps at SS, +3.9 ps at FF |
-| slew | at most 320 ps (the sign-off's bar) | met, worst 292.5 ps at SS | met, worst 314.4 ps at SS |
+| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +23.4 ps at SS, extracted | +16.0 ps at SS (-15.0 ps before the ECO) |
+| hold | no violation at SS and FF, 10 ps uncertainty | +17.2 ps at SS, +3.9 ps at FF | +15.1 ps at SS, +3.3 ps at FF |
+| slew | at most 320 ps (the sign-off's bar) | met, worst 305.6 ps at SS | **missed**: 8 pins over, worst 328.5 ps at SS |
 | port budgets | rail completions 65%, rail commands 45%, host 40%, status 50%, register port 50% | met in both modes | met in both modes |
-| port register skew of `clk` | at most 5% of the period (60.2 ps) | 42.1 ps at SS | 43.2 ps at SS |
-| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | **18 of 19 inside** (20.4 to 30.3 ps) | **18 of 19 inside** (20.8 to 31.0 ps) |
+| port register skew of `clk` | at most 5% of the period (60.2 ps) | 41.8 ps at SS | 42.8 ps at SS |
+| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | 19 of 19 inside (22.0 to 27.9 ps) | 19 of 19 inside (21.5 to 28.5 ps) |
 | sustained stripe rate | at least 95 per 100 cycles | 100 | same netlist |
 | completion stall cycles | 0 | 0 | same netlist |
 | one-stripe messages | one per two cycles | 50 per 100 cycles (bench run workload) | same netlist |
 | record latency east to west | at most 8 cycles | 7 | same netlist |
 | window depth W | 48 to 96, nearest 50,000 placed cells | 48 | 48 |
-| placed cells | about 50,000 | 56,786 synthesized, 62,868 routed (taps and fill aside) | 62,868 |
-| utilization | 52% at the floorplan | 52.2% at the floorplan, 56.3% routed (fill left out) | same |
+| placed cells | about 50,000 | 56,786 synthesized, 63,528 routed (taps and fill aside) | 63,528 |
+| utilization | 52% at the floorplan | 52.2% at the floorplan, 56.4% routed (fill left out) | same |
 | outline | 1.6 tall to 1 wide, die at most 35,800 um2 | die 150.606 x 237.600 um, 35,784 um2 | same, frozen |
-| SLVT share | at most 35% of cells | 16.4% | 16.7% |
+| SLVT share | at most 35% of cells | 16.3% | 16.4% |
 | banned cells of the kit update | none | none | none |
-| cells changed by the ECO | at most 10% of standard cells | | 182 (0.27%), Vt swaps only |
+| cells changed by the ECO | at most 10% of standard cells | | 117 (0.17%), Vt swaps only |
 | scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,205 to 1,206 and 1 x 82 flops, all shifting | same |
 | static IR drop | at most 3% per net | 1.26% (8.8 mV) on the worse net | 1.26% (8.8 mV) |
-| power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.8 mW |
+| power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.9 mW |
 | DRC and LVS | no class beyond a stock block's | clean | clean |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | same |
 
@@ -63,11 +60,12 @@ estimates.
   W = 48 with all 19 macros (frozen), the self-checking testbench (ten runs), constraints
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
-  of both databases (`make views`, built in flow-17).
-- Sign-off: base SIGNOFF PASS in signoff-11 and, with `--release`, in signoff-13; ECO
-  SIGNOFF PASS with `--release` in signoff-14, against the same locked limits. The macro
+  of both databases (`make views`).
+- Sign-off: base SIGNOFF PASS in signoff-15 and, with `--release`, in signoff-17 (flow-19).
+  The ECO on it fails in signoff-16 and signoff-18 on slew alone (below). Release 1.0 (flow-17
+  and eco-07) passed with `--release` on both databases (signoff-13 and signoff-14). The macro
   views are typical only, so macro timing, power and IR drop are estimates. The DRC deck ran
-  on 77 of the die's 384 windows, and 135,324 markers in rules that stock blocks also break
+  on 77 of the die's 384 windows, and 135,948 markers in rules that stock blocks also break
   were not judged.
 - Our own checks, run by `make signoff` on the final databases: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
@@ -76,18 +74,19 @@ estimates.
   the ECO's change count and ban list (`make eco-check`) and the kit script's refusals
   (`make kit-selftest`). Each has a case that it must reject and has been seen to reject.
   `make eco-timing` times the ECO in both modes at SS and FF. It has no planted case, and was
-  seen to fail on eco-06's slew miss. All pass on both databases except `port-clocks`. The block is flat, so flat timing across a hierarchy does not apply.
-- Open (`signoff/pending`): the SRAM clock window. `u_record_queue.u_fifo_hi` is 0.3 ps
-  beyond it on the base and 1.0 ps on the ECO, because its branch routes about 7 ps further
-  ahead than the global-route trim predicts (5.6 ps in flow-16). flow-14, flow-16 and
-  flow-17 are three attempts, so it is listed with its best figure. A per-SRAM correction
-  taken from the last routed run is the next step.
+  seen to fail on eco-06's and eco-08's slew misses. All pass on the flow-19 base, and all
+  but `eco-timing` on the eco-08 ECO. The block
+  is flat, so flat timing across a hierarchy does not apply.
+- Open (`signoff/pending`): the ECO's slew. After the kit update, 8 loads of one net, driven
+  by an LVT BUFx10 to 32 inputs, are at up to 328.5 ps against 320 ps (305.6 ps on the base).
+  The ECO swaps Vt only on setup paths, so it never reaches that driver. The next step is to
+  swap a slew violator's driver to its SLVT twin in the ECO.
 - Not done: the ECO only swaps Vt. Resizing, buffering and hold buffers with a new detailed
   route were tried (eco-04, eco-05) and the route did not converge, so the ECO relies on the
-  base's margins (setup +22.0 ps, slew repaired with a 25% margin) and made 182 swaps.
-- The base's setup margin at SS is +22.0 ps against the plan's 40 ps for the kit update.
-  The update took it to -19.1 ps, which the ECO closed with 0.27% of the cells, so the
-  margin was not raised.
+  base's margins.
+- The base's setup margin at SS is +23.4 ps against the plan's 40 ps for the kit update.
+  The update took it to -15.0 ps, which the ECO closed with 117 swaps, so the margin was not
+  raised.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
