@@ -105,10 +105,10 @@ First review
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - pass: hold +3.3 ps at FF extracted after 3,474 hold buffers (flow-17, signoff-11);
-       in a flow-13 try about 160 of 3,864 drove an SRAM input directly. The SRAM pins sit
-       20.5 to 30.3 ps ahead, 18 of 19 inside the window (``port-clocks`` pending on
-       ``u_fifo_hi``, 0.3 ps beyond it)
+     - pass: hold +3.9 ps at FF extracted after 4,134 hold buffers (flow-19, signoff-15),
+       1,060 of them at global route, where the input ports take 17 ps more margin;
+       in a flow-13 try about 160 of 3,864 drove an SRAM input directly. All 19 SRAMs sit
+       inside the window, 22.0 to 27.9 ps ahead (``port-clocks`` on flow-19)
 
 Second review
 -------------
