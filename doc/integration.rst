@@ -104,23 +104,23 @@ Port skew is the largest distance of a port register's clock arrival from the me
      - base: mean arrival, port skew (ps)
      - ECO: mean arrival, port skew (ps)
    * - ``clk``, SS
-     - 333.0, 42.1
-     - 341.7, 43.2
+     - 334.2, 41.8
+     - 343.0, 42.8
    * - ``clk``, FF
-     - 204.2, 33.9
-     - 209.2, 34.6
+     - 205.1, 34.6
+     - 210.1, 35.2
    * - ``reg_clk``, SS
-     - 72.5, 1.5
-     - 73.8, 1.5
+     - 72.6, 1.5
+     - 73.9, 1.5
    * - ``reg_clk``, FF
      - 42.6, 1.8
-     - 43.2, 1.8
+     - 43.3, 1.8
 
-The base figures are from run flow-17 and the ECO figures from run eco-07, and the sign-off
+The base figures are from run flow-19 and the ECO figures from run eco-08, and the sign-off
 of each run reads the same mean and port skew at SS. The limit on port skew is 60.2 ps for
-``clk``. At TT the sign-off puts the mean ``clk`` arrival at 249.9 ps (base) and 256.2 ps
+``clk``. At TT the sign-off puts the mean ``clk`` arrival at 250.9 ps (base) and 257.2 ps
 (ECO). The descriptor registers at the west pins sit behind clock gates and arrive earliest,
-42 ps ahead of the mean at SS, and the completion capture registers at the east pins 25 ps
+42 ps ahead of the mean at SS, and the completion capture registers at the east pins 26 ps
 behind it.
 
 Resets
@@ -174,8 +174,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
    :header-rows: 1
 
    * - figure
-     - base (signoff-11)
-     - ECO (signoff-12)
+     - base (signoff-15)
+     - ECO (signoff-16)
    * - static IR drop, VDD
      - 1.26% (8.8 mV)
      - 1.26% (8.8 mV)
@@ -184,7 +184,7 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
      - 1.18% (8.3 mV)
    * - power at TT on the workload run
      - 126.6 mW, of which 106.9 mW in the SRAMs
-     - 126.8 mW
+     - 126.9 mW
 
 The worst drop of each net is at a command FIFO on the east edge. The SRAM figures are the
 flat values above, so power and IR drop are estimates.
@@ -204,32 +204,33 @@ steps were tried (runs eco-04 and eco-05) and their detailed route did not conve
    :header-rows: 1
 
    * - figure
-     - base (flow-17)
+     - base (flow-19)
      - with the updated kit, before the ECO
-     - after the ECO (eco-07)
+     - after the ECO (eco-08)
    * - setup slack at SS (ps)
-     - +22.0
-     - -19.1 (11 endpoints into the merge window)
-     - +16.7
+     - +23.4
+     - -15.0 (7 endpoints into the merge window)
+     - +16.0
    * - hold slack at FF (ps)
+     - +3.9
      - +3.3
-     - +3.9
-     - +3.9
+     - +3.3
    * - worst slew at SS (ps, limit 320)
-     - 292.5
-     - within the limit
-     - 314.4
+     - 305.6
+     - 328.5 (8 loads of one net)
+     - 328.5, **missed**
    * - standard cells changed
      -
      -
-     - 182 Vt swaps (0.27%), none added, removed or moved
+     - 117 Vt swaps (0.17%), none added, removed or moved
    * - SLVT share
-     - 16.4%
+     - 16.3%
      -
-     - 16.7%
+     - 16.4%
 
 The ECO database keeps the base's outline, pins, macros, placement and wires. Only the Vt of
-182 logic cells differs.
+117 logic cells differs. The eco-08 database misses the sign-off's 320 ps slew bar on 8 loads of one
+net (328.5 ps), so it is not signed off. The ECO of release 1.0 (eco-07 on flow-17) is.
 
 Rebuilding the databases
 ------------------------
