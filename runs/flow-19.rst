@@ -98,6 +98,9 @@ at 16.4%. The slew misses remain, and the sign-off fails on them in both modes:
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 8 pins over; worst _068302_/B1 0.3285 ns (at most 0.32)
 
+signoff-16 ended ``SIGNOFF FAIL rendezvous_engine-eco (not signed off): 28 passed; failed:
+electrical``, and signoff-18 with ``--release`` ``29 passed; failed: electrical``.
+
 All eight pins are loads of net11939, which a BUFx10 (LVT) placed by repair drives to 32 OA22
 and OAI22 inputs. Its worst load was at 305.6 ps on the base, so the update's 15% and 8% of
 wire capacitance take it over 320 ps. The ECO swaps cells on setup paths only and never

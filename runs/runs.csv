@@ -28,3 +28,4 @@ flow-18,2026-12-23,route (clean make signoff at 52ec806; routed hold -2.52 ps at
 flow-19,2026-12-23,final (clean make signoff at 815d745; signoff-15 SIGNOFF PASS; 19 of 19 SRAMs in window),23.4,0.0,3.9,0,0,9105,63528,56.4
 eco-08,2026-12-23,kit-update ECO of Vt swaps on flow-19 (117 swaps; before -15.0 ps; signoff-16 SIGNOFF FAIL on 8 slew pins at 328.5 ps),16.0,0.0,3.3,0,0,9105,63528,56.4
 signoff-17,2026-12-23,release sign-off of the flow-19 base (--release; SIGNOFF PASS),23.4,0.0,3.9,0,0,9105,63528,56.4
+signoff-18,2026-12-23,release sign-off of the eco-08 ECO (--release; SIGNOFF FAIL on electrical alone: 8 slew pins at up to 328.5 ps),16.0,0.0,3.3,0,0,9105,63528,56.4
