@@ -15,8 +15,8 @@ with an empty build folder built it (run flow-19) and gave SIGNOFF PASS in run s
 `signoff run ... --release` gave SIGNOFF PASS in run signoff-17. All our own checks pass on it,
 and all 19 SRAMs have their clock pins inside the planned 20 to 30 ps window. The kit-update
 ECO on this base (run eco-08) closes setup but leaves 8 pins of one net over the 320 ps slew
-bar, so its sign-off fails (signoff-16, and signoff-18 with `--release`), and the miss stands
-in `signoff/pending`. Release 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07), is
+bar, so its sign-off fails (signoff-16, and signoff-18 with `--release`). That ECO database
+is not signed off, and the miss stands in `signoff/pending`. Release 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07), is
 the last one in which both databases gave SIGNOFF PASS with `--release` (signoff-13 and
 signoff-14), and one of its SRAMs sits 0.3 ps outside the clock window.
 
@@ -75,8 +75,8 @@ estimates.
   (`make kit-selftest`). Each has a case that it must reject and has been seen to reject.
   `make eco-timing` times the ECO in both modes at SS and FF. It has no planted case, and was
   seen to fail on eco-06's and eco-08's slew misses. All pass on the flow-19 base, and all
-  but `eco-timing` on the eco-08 ECO. The block
-  is flat, so flat timing across a hierarchy does not apply.
+  but `eco-timing` on the eco-08 ECO. The block is flat, so flat timing across a hierarchy
+  does not apply.
 - Open (`signoff/pending`): the ECO's slew. After the kit update, 8 loads of one net, driven
   by an LVT BUFx10 to 32 inputs, are at up to 328.5 ps against 320 ps (305.6 ps on the base).
   The ECO swaps Vt only on setup paths, so it never reaches that driver. The next step is to
