@@ -112,4 +112,6 @@ nets of this fanout.
 On the ECO, our own checks other than ``make eco-timing`` passed: check-cells (SLVT 16.4%, no
 banned cell), eco-check (117 of 68,258 instances changed, 0.17%, nothing added, removed or
 moved), scan-shift through all eight chains, and port-clocks (19 of 19 SRAMs at 21.5 to
-28.5 ps ahead at FF, port skew 42.8 ps at SS).
+28.5 ps ahead at FF, port skew 42.8 ps at SS). The views of both databases were built by the
+same make run, which ended at 00:00 with status 2 because of the ECO's sign-off and
+``make eco-timing``.
