@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 -include model/model.mk
 -include tests/scan.mk
 
-.PHONY: views views-base views-eco port-clocks port-clocks-selftest four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
+.PHONY: views views-base views-eco port-clocks port-clocks-selftest hold-buffers four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -78,6 +78,16 @@ port-clocks-selftest: $(CLOCKS_DB)
 	grep -F 'FAIL u_stripe_table.u_ram0.u_macro/clk at' build/selftest/port_clocks_ff.txt
 	@echo "port_clocks rejects an SRAM clocked from the root"
 
+# Hold buffers by what they protect, with the clock arrivals behind them, at FF.
+HOLD_DB ?= build/flow/final.odb
+HOLD_REPORTS ?= build/flow/reports
+hold-buffers: $(HOLD_DB)
+	mkdir -p $(HOLD_REPORTS)
+	env HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_REPORTS)/hold_buffers.txt \
+	    openroad -exit -no_init -threads 4 scripts/hold_buffers.tcl > $(HOLD_REPORTS)/hold_buffers.log 2>&1 \
+	    || { tail -3 $(HOLD_REPORTS)/hold_buffers.log; exit 1; }
+	head -5 $(HOLD_REPORTS)/hold_buffers.txt
+
 # HAND-OFF VIEWS
 # For the base and the ECO: GDS, LEF, netlist, Liberty and SPEF at each corner, one corner a session,
 # and the SDC of each mode.
@@ -124,7 +134,7 @@ signoff: final gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) check-cells check-cells-selftest CELLS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) scan-shift scan-shift-selftest SCAN_DB=build/flow/final.odb || status=1; \
-	for check in check-floorplan four-state port-clocks port-clocks-selftest report kit-selftest; do \
+	for check in check-floorplan four-state port-clocks port-clocks-selftest trim-selftest report kit-selftest; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) kit eco-gds || status=1; \
