@@ -308,14 +308,17 @@ Power and clock
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global
   route, so global route sizes the buffer beside each SRAM again (and the first buffer
-  where that is not enough) on its own parasitics. Routed, each SRAM's pins land a fixed
-  distance from that figure. Between SRAMs it ranges from -8.2 ps (the record FIFO's 132 um
-  branch) to +6.0 ps, while for one SRAM it varied by 0.5 to 3.2 ps over flow-16 to flow-18,
-  and by 5.1 ps where the trim chose another buffer size. The trim therefore aims each SRAM at
-  25 ps ahead less its mean distance in those runs. These figures hold for the present
-  placement and clock tree, and are taken again from the routed runs after either changes.
+  where that is not enough) on its own parasitics, aiming at the middle of the window.
+  Routing then moves each SRAM by its own amount, from -8.2 to +6.0 ps in flow-16 to
+  flow-18, which depends on the placement and the tree. The routed-database stage therefore
+  measures every SRAM on the extracted wires and trims the last buffer of any branch that
+  lies more than 3.5 ps from the middle (1.5 ps inside the window, which the kit update
+  moved by up to 0.6 ps): it takes the Vt twin (RVT or LVT) that lands inside, which keeps
+  the footprint and the wires, or else the size and Vt nearest the middle, legalized alone
+  with its two nets routed again. That stage is extracted again and stops with an error if
+  any SRAM is still outside the window.
   The window is checked on the routed database by ``make port-clocks``. Clock buffers and
-  flops are LVT.
+  flops are LVT, except a trimmed SRAM branch buffer, which may be RVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
   clock and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 - Clock gates: one per window entry for the fields written only at allocation, and one

@@ -33,3 +33,41 @@ proc sram_arrival {pins} {
     set iterm [lindex $pins 0]
     fast_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+# The SRAM clock pins of each macro instance.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                dict lappend pins $inst $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+# On extracted wires, distances are taken as sign-off takes them: each arrival midway between
+# early and late, against the mean over the clk registers, in ps ahead of that mean at FF.
+proc mean_clk_arrival_ff {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    if {![dict exists $means ff]} {
+        error "no propagated clk arrival at FF"
+    }
+    return [dict get $means ff]
+}
+
+proc sram_ahead {pins mean} {
+    sta::worst_slack_cmd max
+    set aheads {}
+    foreach iterm $pins {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals clk ff]} {
+            error "no clk arrival at FF on [get_full_name $pin]"
+        }
+        lappend aheads [expr {($mean - [dict get $arrivals clk ff]) * 1e12}]
+    }
+    return $aheads
+}

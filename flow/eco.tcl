@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/route.odb
+read_db $build/trim.odb
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -14,13 +14,39 @@ set reports $build/reports
 # sign-off's, and this stage passed a scan input that missed hold by 4.3 ps at FF in signoff-06.
 # The SPEF is read again so that the output loads of the SDC are timed with it.
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/trim.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/trim.spef
+}
+
+# SRAM CLOCK WINDOW
+# The trim has been routed and extracted, so every SRAM's clock pins must now lie 20 to 30 ps
+# ahead of the mean clk arrival at FF.
+source flow/clock_arrival.tcl
+set mean [mean_clk_arrival_ff]
+set outside {}
+set window_report [open $reports/eco_sram_clocks.txt w]
+puts $window_report [format "mean clk arrival %.1f ps at FF, extracted after the trim" [expr {$mean * 1e12}]]
+dict for {inst pins} [sram_clock_pins] {
+    set aheads [sram_ahead $pins $mean]
+    set mark ""
+    foreach ahead $aheads {
+        if {$ahead < 20.0 || $ahead > 30.0} {
+            set mark "  outside 20 to 30"
+        }
+    }
+    if {$mark ne ""} {
+        lappend outside [$inst getName]
+    }
+    puts $window_report [format "%-40s %s ps ahead%s" [$inst getName] [join [lmap ahead $aheads {format %.1f $ahead}] /] $mark]
+}
+close $window_report
+if {[llength $outside]} {
+    error "[llength $outside] SRAMs outside the clock window after the trim, first [lindex $outside 0]"
 }
 
 proc report_eco {file} {
@@ -37,6 +63,25 @@ proc report_eco {file} {
 }
 report_eco $reports/eco_before.txt
 
+# SLEW MARGIN FOR THE KIT UPDATE
+# The routed-database trim kept every slew within 278 ps where it could. What is still over that
+# bar on the new extraction is listed.
+source flow/repair.tcl
+set_max_transition 278.0 [current_design]
+set slew_report [open $reports/eco_slew_margin.txt w]
+set violators [electrical_violators]
+puts $slew_report "pins over 278 ps or over a capacitance or fanout limit, extracted after the trim: [llength $violators]"
+foreach pin $violators {
+    puts $slew_report "  $pin"
+}
+close $slew_report
+puts "pins over 278 ps after the trim: [llength $violators]"
+set_max_transition 320.0 [current_design]
+
+# Every swap is reported to the global router, which crashes unless its incremental mode is on.
+# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
+global_route -start_incremental
+
 # VT SWAP
 # repair_timing cannot run here. Its moves build trees from global routes, which a session that
 # opens a routed database holds incomplete (RSZ-0074), and without the incremental router it
@@ -45,9 +90,6 @@ report_eco $reports/eco_before.txt
 # and no wire changes. Flops keep their Vt (the kit update bans SLVT flops), and so do clock cells.
 set margin 20.0
 
-# Every swap is reported to the global router, which crashes unless its incremental mode is on.
-# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
-global_route -start_incremental
 set swaps [open $reports/eco_swaps.txt w]
 for {set pass 1} {$pass <= 8} {incr pass} {
     set count 0

@@ -24,7 +24,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds report check-floorplan check-floorplan-selftest flow-force
+.PHONY: synth floorplan pdn place cts grt route trim eco final gds report check-floorplan check-floorplan-selftest trim-selftest flow-force
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -34,6 +34,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+trim: $(FLOW_BUILD)/trim.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb doc/images/routed.png doc/images/routed_small.png
 gds: $(FLOW_BUILD)/final.gds
@@ -110,7 +111,7 @@ $(FLOW_BUILD)/route.hash: $(FLOW_ROUTE_INPUTS) flow-force
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
-# TIMING ECO ON EXTRACTED PARASITICS
+# EXTRACTION OF THE ROUTED DATABASE
 FLOW_SPEF_INPUTS = $(FLOW_BUILD)/route.odb flow/extract.tcl
 
 $(FLOW_BUILD)/route_spef.hash: $(FLOW_SPEF_INPUTS) flow-force
@@ -120,7 +121,28 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route_spef.hash
 	env EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$@ \
 	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route_spef.log flow/extract.tcl
 
-FLOW_ECO_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/common.tcl flow/eco.tcl constraints/func.sdc
+# SRAM CLOCK TRIM ON EXTRACTED PARASITICS
+FLOW_TRIM_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/common.tcl flow/clock_arrival.tcl \
+                   flow/repair.tcl flow/trim.tcl constraints/func.sdc
+
+$(FLOW_BUILD)/trim.hash: $(FLOW_TRIM_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_TRIM_INPUTS),)
+
+$(FLOW_BUILD)/trim.odb: $(FLOW_BUILD)/trim.hash
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/trim.log flow/trim.tcl
+
+FLOW_TRIM_SPEF_INPUTS = $(FLOW_BUILD)/trim.odb flow/extract.tcl
+
+$(FLOW_BUILD)/trim_spef.hash: $(FLOW_TRIM_SPEF_INPUTS) flow-force
+	$(call flow_hash,$(FLOW_TRIM_SPEF_INPUTS),)
+
+$(FLOW_BUILD)/trim.spef: $(FLOW_BUILD)/trim_spef.hash
+	env EXTRACT_DB=$(FLOW_BUILD)/trim.odb EXTRACT_SPEF=$@ \
+	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/trim_spef.log flow/extract.tcl
+
+# TIMING ECO ON EXTRACTED PARASITICS
+FLOW_ECO_INPUTS = $(FLOW_BUILD)/trim.odb $(FLOW_BUILD)/trim.spef flow/common.tcl flow/clock_arrival.tcl \
+                  flow/repair.tcl flow/eco.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_ECO_INPUTS) flow-force
 	$(call flow_hash,$(FLOW_ECO_INPUTS),)
@@ -181,5 +203,19 @@ check-floorplan-selftest: $(FLOW_BUILD)/place.odb
 	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep -F 'FAIL pin rail_cpl_data[5] is on the west edge, not the east edge' $(FLOW_SELFTEST)/check.log
 	@echo "check_floorplan rejects a pin on the wrong edge"
+
+# One SRAM clocked from the root of the tree must stop the routed-database stage at its window check.
+FLOW_TRIM_SELFTEST = $(FLOW_SELFTEST)/trim
+trim-selftest: $(FLOW_BUILD)/trim.odb
+	mkdir -p $(FLOW_TRIM_SELFTEST)/logs
+	env IN_DB=$(FLOW_BUILD)/trim.odb OUT_DB=$(FLOW_TRIM_SELFTEST)/trim.odb \
+	    openroad -exit -no_init tests/cases/port_clocks_macro_on_root.tcl
+	env EXTRACT_DB=$(FLOW_TRIM_SELFTEST)/trim.odb EXTRACT_SPEF=$(FLOW_TRIM_SELFTEST)/trim.spef \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_TRIM_SELFTEST)/logs/trim_spef.log flow/extract.tcl
+	if env FLOW_BUILD=$(FLOW_TRIM_SELFTEST) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_TRIM_SELFTEST)/eco.log 2>&1; then \
+	    echo "the routed-database stage passed an SRAM outside the clock window"; exit 1; fi
+	grep -F 'SRAMs outside the clock window after the trim, first u_stripe_table.u_ram0.u_macro' $(FLOW_TRIM_SELFTEST)/eco.log
+	@echo "the routed-database stage rejects an SRAM outside the clock window"
 
 flow-force:

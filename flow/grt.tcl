@@ -111,37 +111,11 @@ dict for {inst pins} $sram_clocks {
     dict set first_buffers $inst $first
 }
 
-# Routed, each SRAM's pins land a fixed distance from the trim's figure on global-route
-# parasitics, while the distances range from -8.2 to +6.0 ps between SRAMs. The branch of
-# u_record_queue.u_fifo_hi, for example, routed with 11.7 fF against the estimate's 16.0 fF in
-# flow-17. Over flow-16, flow-17 and flow-18 an SRAM's distance varied by 0.5 to 3.2 ps, and by
-# 5.1 ps for u_progress_counter_3.u_bank0, whose last buffer went from BUFx10 to BUFx6f in
-# flow-18. The trim therefore aims each SRAM at the middle of the window less its mean distance
-# in those three runs (ps, positive is further ahead routed). The figures hold while the
-# placement and the clock tree stay as they are, and an SRAM without one aims at the middle.
+# Routing moves each SRAM's pins by up to 8 ps either way from this figure, differently for each
+# SRAM, so every SRAM aims at the middle of the window here, and the trim on the routed and
+# extracted database corrects what routing moved.
 set mean [mean_flop_arrival]
 set window_middle 25.0
-set routed_drift {
-    u_command_queue_0.u_fifo.u_macro        2.6
-    u_command_queue_1.u_fifo.u_macro       -2.9
-    u_command_queue_2.u_fifo.u_macro        0.0
-    u_command_queue_3.u_fifo.u_macro        2.0
-    u_context_store.u_ram.u_macro           3.9
-    u_progress_counter_0.u_bank0.u_macro    4.4
-    u_progress_counter_0.u_bank1.u_macro   -1.7
-    u_progress_counter_1.u_bank0.u_macro   -1.1
-    u_progress_counter_1.u_bank1.u_macro   -0.8
-    u_progress_counter_2.u_bank0.u_macro    1.9
-    u_progress_counter_2.u_bank1.u_macro    2.4
-    u_progress_counter_3.u_bank0.u_macro    1.1
-    u_progress_counter_3.u_bank1.u_macro    0.2
-    u_record_queue.u_fifo_hi.u_macro        6.0
-    u_record_queue.u_fifo_lo.u_macro       -8.2
-    u_stripe_table.u_ram0.u_macro          -1.3
-    u_stripe_table.u_ram1.u_macro           0.4
-    u_stripe_table.u_ram2.u_macro           2.7
-    u_stripe_table.u_ram3.u_macro           2.3
-}
 
 # The branch wire runs from the first buffer to the SRAM's clock pins.
 set targets {}
@@ -149,11 +123,7 @@ dict for {inst pins} $sram_clocks {
     set first_box [[dict get $first_buffers $inst] getBBox]
     set pin_box [[lindex $pins 0] getBBox]
     set length [expr {abs([$first_box xMin] - [$pin_box xMin]) + abs([$first_box yMin] - [$pin_box yMin])}]
-    set ahead $window_middle
-    if {[dict exists $routed_drift [$inst getName]]} {
-        set ahead [expr {$window_middle - [dict get $routed_drift [$inst getName]]}]
-    }
-    dict set targets $inst [expr {$mean - $ahead}]
+    dict set targets $inst [expr {$mean - $window_middle}]
     dict set branch_lengths $inst $length
 }
 
@@ -234,12 +204,15 @@ estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTE
 # Placement estimates hid slew misses of up to 146 ps on nets of 10 to 92 loads, so the design is
-# repaired again on the routed lengths. scan_en is already buffered by then. The kit update adds up
-# to 15% of wire capacitance. With a 15% margin here, the 97 um net from the last flop of scan
-# chain 3 to its port buffer had 305 ps of slew at SS after extraction in flow-16, and 328 ps
-# against 320 ps after the kit update (eco-06), which a Vt swap cannot mend on a flop. Slew
-# therefore keeps a 25% margin. Capacitance kept its 15% (worst 16.2 fF of 23.0 fF routed).
-repair_design -slew_margin 25 -cap_margin 15
+# repaired again on the routed lengths. scan_en is already buffered by then. The base must keep
+# every slew within 278 ps extracted, so that the kit update's 15% of wire capacitance leaves it
+# under 320 ps. Global-route estimates fall short of the extracted slew by a factor of up to 1.37
+# on 99% of the nets over 150 ps (1.54 at most, flow-20), and net11939 went from 218.6 ps here to
+# 306.8 ps routed with its 25% margin. Slew therefore keeps 278 / 1.37 = 203 ps here, a 36%
+# margin. The routed-database stage lists what still ends over 278 ps, and the kit-update ECO
+# splits any net that the update takes over 320 ps. Capacitance keeps its 15% (worst 16.2 fF of
+# 23.0 fF routed).
+repair_design -slew_margin 36 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
