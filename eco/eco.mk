@@ -55,7 +55,7 @@ $(ECO_BUILD)/reports/before_%.txt: $(ECO_BUILD)/before.spef eco/timing.tcl
 
 # REPAIR
 ECO_INPUTS = $(ECO_BASE)/final.odb $(ECO_BUILD)/before.spef $(ECO_KIT)/rcx_patterns.rules \
-             flow/common.tcl eco/eco.tcl constraints/func.sdc
+             flow/common.tcl flow/repair.tcl eco/eco.tcl constraints/func.sdc
 
 $(ECO_BUILD)/eco.hash: $(ECO_INPUTS) flow-force
 	$(call flow_hash,$(ECO_INPUTS),)

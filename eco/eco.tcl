@@ -40,7 +40,6 @@ report_eco $reports/eco_before.txt
 
 # BANNED INSTANCES
 # The base flow already leaves out every cell that the update bans, so none is expected here.
-# A banned cell would need a new footprint, legalization and routing, which this ECO does not do.
 set banned {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $kit_dont_use} {
@@ -52,14 +51,8 @@ if {[llength $banned]} {
     error "the base holds [llength $banned] banned instances, first [lindex $banned 0]"
 }
 
-# VT SWAP
-# The slower wires cost the long register-to-register paths most. Logic cells on every path
-# within the margin at SS go to their SLVT twin, which has the same footprint, so no cell moves
-# and no wire changes. Flops, latches, clock gates and clock cells keep their Vt, and the SLVT
-# share stays within its limit.
-set margin 15.0
+# SLVT SHARE
 set slvt_limit 35.0
-
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -71,10 +64,134 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Every swap is reported to the global router, which crashes unless its incremental mode is on.
-# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
+# START CELLS
+# Every instance with its master, place and orientation, so that new and resized cells can be told
+# from the rest, and no start cell may move.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return $base
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Every change is reported to the global router, which crashes unless its incremental mode is on.
 global_route -start_incremental
 set swaps [open $reports/eco_swaps.txt w]
+
+# ELECTRICAL REPAIR
+# Slew, capacitance and fanout misses that the update causes. The driver of each violating pin
+# takes its SLVT twin first, which keeps its footprint and wires. Flops, clock gates and clock
+# cells keep their Vt.
+source flow/repair.tcl
+set violators [electrical_violators]
+puts "electrical violations with the updated kit: [llength $violators]"
+set drivers {}
+foreach pin $violators {
+    set driver [pin_driver $pin]
+    if {$driver eq ""} {
+        error "no cell drives $pin"
+    }
+    if {$driver ni $drivers} {
+        lappend drivers $driver
+    }
+}
+set driver_swaps 0
+foreach inst $drivers {
+    set master [$inst getMaster]
+    set twin [slvt_twin $inst $kit_dont_use]
+    if {$twin eq ""} {
+        puts "electrical repair: [$inst getName] ([$master getName]) keeps its Vt"
+        continue
+    }
+    if {100.0 * ($slvt + 1) / $counted > $slvt_limit} {
+        error "the SLVT share would pass $slvt_limit%"
+    }
+    $inst swapMaster $twin
+    puts $swaps "[$inst getName] [$master getName] [$twin getName]"
+    puts "electrical repair: [$inst getName] [$master getName] to [$twin getName]"
+    incr driver_swaps
+    incr slvt
+}
+set violators [electrical_violators]
+puts "electrical violations after $driver_swaps driver swaps: [llength $violators]"
+
+# What the driver's Vt cannot mend is split: the far half of the net's loads move to a new buffer.
+set nets {}
+foreach pin $violators {
+    foreach iterm [[pin_driver $pin] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $nets} {
+            lappend nets [$iterm getNet]
+        }
+    }
+}
+set split 0
+foreach net $nets {
+    set buffer [split_net $net $split]
+    if {$buffer eq ""} {
+        error "[$net getName] cannot be split"
+    }
+    puts "electrical repair: [$net getName] split by [$buffer getName] ([[$buffer getMaster] getName])"
+    incr split
+}
+
+# HOLD
+# Hold misses that the update causes get hold buffers. The nets that the repair changes are
+# estimated from placement on the updated layer RC, and every other net keeps its extracted
+# parasitics, so the SPEF is read again after the estimate.
+set hold_margin 2.0
+set hold [worst_slack -min]
+puts [format "worst hold %.2f ps before hold repair" $hold]
+if {$hold < $hold_margin} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] ||
+        [footprint [lindex [dict get $start_cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    }
+}
+puts "new cells and new footprints: [llength $changed]"
+
+# LEGALIZATION, ROUTE AND FILL
+# Done ahead of the setup swaps, so that only the nets of the new cells and of the drivers swapped
+# above lose their wires when the router's incremental mode ends.
+if {[llength $changed]} {
+    report_eco $reports/eco_repaired.txt
+    legalize_and_route $changed $start_cells $reports eco
+    set fill_masters {}
+    foreach vt {L R SL} {
+        lappend fill_masters FILLER_ASAP7_75t_$vt TAPCELL_WITH_FILLER_ASAP7_75t_$vt
+    }
+    filler_placement -prefix FILLER_ECO_ $fill_masters
+    utl::redirectStringBegin
+    check_placement -verbose
+    set placement_log [utl::redirectStringEnd]
+    puts -nonewline $placement_log
+    if {[regexp {ERROR|WARNING} $placement_log]} {
+        error "check_placement is not clean after fill"
+    }
+    global_connect
+    global_route -start_incremental
+}
+
+# VT SWAP
+# The slower wires cost the long register-to-register paths most. Logic cells on every path
+# within the margin at SS go to their SLVT twin, which has the same footprint, so no cell moves
+# and no wire changes. Flops, latches, clock gates and clock cells keep their Vt, and the SLVT
+# share stays within its limit. The router's incremental mode is left open, since ending it would
+# drop the wires of each net that a swap touched.
+set margin 15.0
 for {set pass 1} {$pass <= 8} {incr pass} {
     set count 0
     foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
@@ -84,21 +201,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
             if {$iterm eq "NULL" || $iterm eq ""} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [$master getName] -> base vt]} continue
-            if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} continue
-            set on_clock 0
-            foreach pin_term [$inst getITerms] {
-                set net [$pin_term getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                    set on_clock 1
-                }
-            }
-            if {$on_clock} continue
-            set twin [$db findMaster ${base}_ASAP7_75t_SL]
-            if {$twin eq "NULL" || [$twin getName] in $kit_dont_use} continue
-            if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-                error "[$twin getName] differs in size from [$master getName]"
-            }
+            set twin [slvt_twin $inst $kit_dont_use]
+            if {$twin eq ""} continue
             if {100.0 * ($slvt + 1) / $counted > $slvt_limit} {
                 error "the SLVT share would pass $slvt_limit%"
             }
