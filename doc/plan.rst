@@ -342,18 +342,27 @@ Cells and the kit update
   its RTL and setup margins, and ``eco/eco.tcl`` takes the update that way. In run flow-17
   the base closed at +22.0 ps, the update took 11 merge-window endpoints to -19.1 ps, and
   182 swaps (0.27%) closed them at +16.7 ps (eco-07), so the 40 ps was not put back.
-- What swaps leave (a flop output over the slew limit, a path with no cell left to swap)
-  needs a resized driver or a buffer, and so legalization and a new detailed route. That
-  step was tried (runs eco-04 and eco-05) and is not yet part of the ECO: the router reworks
-  the whole die in about 29 GB, and on flow-16 it left 422 violations, most of them at the
-  merge window's clock gates, which it could not clear.
-- The update can also push flop-driven nets over the 320 ps slew limit and the port skew over
-  its limit (run eco-02, 16 pins at up to 332 ps, and 60.6 ps). Swaps cannot mend either: a
-  flop keeps its Vt and its next drive is a site wider. The base therefore repairs slew and
-  capacitance at global route with a margin, and its SRAM branches no longer load the
-  register tree's nets, which in flow-12 raised the port skew from 38.6 to 58.4 ps. A 15%
-  slew margin left the last flop of scan chain 3 at 305 ps after extraction and 328 ps
-  after the update (flow-16, eco-06), so slew keeps 25% and capacitance 15%.
+- Slew margin for the update. The update adds at most 15% of wire capacitance, so no slew
+  rises by more than 15%, and the base keeps every extracted slew within 320 ps / 1.15 =
+  278 ps (eco-08 raised the worst net by 7.5%). Global-route estimates fall short of the
+  extracted slew by a factor of 1.37 on 99% of the nets over 150 ps and 1.54 at most
+  (flow-20), with no link to fanout, so global route repairs slew to 278 / 1.37 = 203 ps, a
+  36% margin, and capacitance with 15%. The routed database's trim stage swaps the driver
+  of a net still over 278 ps to its SLVT twin and lists the rest. A flop keeps its Vt and
+  its next drive is a site wider, and a net whose slew is its wire's own RC (net11939 in
+  flow-20: 306.8 ps, 305.2 ps with an SLVT driver) is not mended by its driver, so those are
+  left to the ECO's load splitting.
+- The ECO repairs what the update breaks, within the frozen netlist's rules (cells may be
+  added or resized, no start cell moves or goes). First the driver of a slew, capacitance
+  or fanout miss takes its SLVT twin. A net still over the bar is split: the loads farther
+  from the driver than the median move to a new buffer at their centroid. Hold misses get
+  hold buffers. New and resized cells are legalized alone, in room made by removing the fill
+  within 5 um of them, their nets are routed again, and the fill is put back. Only then are
+  the setup paths swapped to SLVT, with the router's incremental mode left open, so the
+  swapped nets keep their wires. The router works over the whole die in its first passes
+  (about 10 minutes each and 29 GB on 8 threads), so it runs only when a cell was added or
+  resized. Before it runs, the clock tree's non-default rules are taken off: with them and
+  with hundreds of swapped nets to route again, eco-04 and eco-05 never converged (eco-10).
 
 Verification
 ------------

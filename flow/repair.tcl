@@ -204,10 +204,9 @@ proc legalize_and_route {changed start_cells reports prefix} {
     puts "$prefix: nets without wires before the detailed route: [llength $unrouted]"
 
     # The clock tree's root nets and the merge window's gated clocks carry the tree's non-default
-    # rules (double spacing). A router started on a routed database checks their existing wires
-    # against those rules at the clock gates' output pins, where the first route had placed them
-    # legally, and cannot clear what it finds (eco-05: 343 of 422 violations). The rules are taken
-    # off before the route, and the wires stay as they are.
+    # rules (double spacing). eco-05's router, started on a routed database, left 343 of its 422
+    # violations on those nets at the clock gates' outputs, so the rules are taken off before the
+    # route. The existing clock wires stay as they are.
     set ruled 0
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {

@@ -29,3 +29,7 @@ flow-19,2026-12-23,final (clean make signoff at 815d745; signoff-15 SIGNOFF PASS
 eco-08,2026-12-23,kit-update ECO of Vt swaps on flow-19 (117 swaps; before -15.0 ps; signoff-16 SIGNOFF FAIL on 8 slew pins at 328.5 ps),16.0,0.0,3.3,0,0,9105,63528,56.4
 signoff-17,2026-12-23,release sign-off of the flow-19 base (--release; SIGNOFF PASS),23.4,0.0,3.9,0,0,9105,63528,56.4
 signoff-18,2026-12-23,release sign-off of the eco-08 ECO (--release; SIGNOFF FAIL on electrical alone: 8 slew pins at up to 328.5 ps),16.0,0.0,3.3,0,0,9105,63528,56.4
+flow-20,2026-12-24,final (make final of 51fcc7c to find the slew escape and count hold buffers; repeats flow-19),23.4,0.0,3.9,0,0,9105,63528,56.4
+eco-09,2026-12-24,kit-update ECO on flow-20 with an SLVT driver for the slew miss (5 pins still over at up to 322.4 ps),16.0,0.0,3.4,,,,,
+eco-10,2026-12-24,kit-update ECO on flow-20 with load splitting and route (329 nets without wires; 937 violations in the first pass; stopped),,,,,,,,
+eco-11,2026-12-24,kit-update ECO on flow-20 with load splitting and route (clean route; eco-timing met with no electrical violation),16.0,0.0,3.4,0,0,,63529,
