@@ -57,4 +57,10 @@ up to 322.4 ps, so the split is what mends eco-08's miss. ``make eco-check``: no
 SLVT 16.4%, and 119 of 68,258 instances changed (0.17%): one added, 118 resized (117 setup
 swaps and the driver), none moved. Fill is outside those counts.
 
+``signoff run ... -D variant=eco -D suffix=-eco --only frozen,routing,electrical,placement`` on
+the eco-11 database passed all four (``frozen`` 7 of 7 items, ``electrical`` 13 of 13, ``routing``
+6 of 6), so the
+split and its route keep every start cell in place and leave no slew miss by the sign-off's own
+reading. The rest of the sign-off did not run on eco-11.
+
 Hold repair was not exercised here, since the worst hold stayed above its 2 ps margin.
