@@ -106,9 +106,11 @@ First review
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
      - pass: hold +3.9 ps at FF extracted after 4,134 hold buffers (flow-19, signoff-15),
-       1,060 of them at global route, where the input ports take 17 ps more margin;
-       in a flow-13 try about 160 of 3,864 drove an SRAM input directly. All 19 SRAMs sit
-       inside the window, 22.0 to 27.9 ps ahead (``port-clocks`` on flow-19)
+       1,060 of them at global route, where the input ports take 17 ps more margin.
+       By class (``make hold-buffers`` on flow-20, which repeats flow-19): 101 (2.4%)
+       protect SRAM inputs, 2,270 input ports (1,634 of them the rail completions), 1,633
+       scan-in paths and 112 register D inputs. All 19 SRAMs sit inside the window, 22.0
+       to 27.9 ps ahead (``port-clocks`` on flow-19)
 
 Second review
 -------------
