@@ -127,9 +127,11 @@ proc split_net {net index} {
 
 # LEGALIZATION AND ROUTE OF CHANGED CELLS
 # Fill within a few microns of each new or resized cell is removed, so that those cells find room
-# beside where they were put, and every other cell is locked, so that no start cell moves. Every
-# net on a changed cell loses its wire and is routed again from new guides. The global router must
-# be in incremental mode since before the first change.
+# beside where they were put. Fill is told by the filler placer's instance names, because the
+# well taps and end caps (TAP_*, PHY_EDGE_*) share the master TAPCELL_WITH_FILLER and must stay.
+# Every other cell is locked, so that no start cell moves. Every net on a changed cell loses its
+# wire and is routed again from new guides. The global router must be in incremental mode since
+# before the first change.
 proc legalize_and_route {changed start_cells reports prefix} {
     set block [ord::get_db_block]
     set reach 5000
@@ -141,7 +143,7 @@ proc legalize_and_route {changed start_cells reports prefix} {
     }
     set removed_fill 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(FILLER|TAPCELL_WITH_FILLER)} [[$inst getMaster] getName]]} continue
+        if {![string match FILLER* [$inst getName]]} continue
         set box [$inst getBBox]
         foreach area $areas {
             lassign $area x0 y0 x1 y1
