@@ -196,9 +196,13 @@ The kit update bans every fractional-drive cell in the R, L and SL libraries and
 sequential cell, and raises wire capacitance per unit length by 15% on M1 to M3 and 8% on M4
 to M7. ``eco/kit_update.py`` derives the ban list (249 cells), the routing layers' RC and the
 extraction rules from the installed platform into ``build/kit``. The ECO starts from the
-base's final database, swaps logic cells on the paths that the update made slow to their
-SLVT twins and changes nothing else. It does not yet resize, buffer or route again: those
-steps were tried (runs eco-04 and eco-05) and their detailed route did not converge.
+base's final database. It first mends what the update breaks electrically: the driver of a
+slew, capacitance or fanout miss takes its SLVT twin, and a net still over the bar has its far
+loads split onto a new buffer, legalized alone and routed with its nets (hold misses would
+get hold buffers the same way). It then swaps logic cells on the paths that the update made
+slow to their SLVT twins. The table is from the ECO of that time on flow-19 (eco-08), which
+only swapped. On a rebuild of flow-19 the present ECO (eco-11) added one buffer, split
+net11939 and met every slew limit, with setup +16.0 ps at SS and hold +3.4 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +234,9 @@ steps were tried (runs eco-04 and eco-05) and their detailed route did not conve
 
 The ECO database keeps the base's outline, pins, macros, placement and wires. Only the Vt of
 117 logic cells differs. The eco-08 database misses the sign-off's 320 ps slew bar on 8 loads of one
-net (328.5 ps), so it is not signed off. The ECO of release 1.0 (eco-07 on flow-17) is.
+net (328.5 ps), so it is not signed off. The ECO of release 1.0 (eco-07 on flow-17) is. The
+present ECO's database may hold new buffers and new fill around them, never a moved or
+removed start cell.
 
 Rebuilding the databases
 ------------------------

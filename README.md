@@ -10,15 +10,21 @@ SRAM macros.
 
 ![routed design](doc/images/routed_small.png)
 
-The base is built from commit 815d745. One `make signoff` from a fresh clone of that commit
-with an empty build folder built it (run flow-19) and gave SIGNOFF PASS in run signoff-15, and
-`signoff run ... --release` gave SIGNOFF PASS in run signoff-17. All our own checks pass on it,
-and all 19 SRAMs have their clock pins inside the planned 20 to 30 ps window. The kit-update
-ECO on this base (run eco-08) closes setup but leaves 8 pins of one net over the 320 ps slew
-bar, so its sign-off fails (signoff-16, and signoff-18 with `--release`). That ECO database
-is not signed off, and the miss stands in `signoff/pending`. Release 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07), is
-the last one in which both databases gave SIGNOFF PASS with `--release` (signoff-13 and
-signoff-14), and one of its SRAMs sits 0.3 ps outside the clock window.
+The current release is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07): both its
+databases gave SIGNOFF PASS with `--release` (signoff-13 and signoff-14), and one of its SRAMs
+sits 0.3 ps outside the planned clock window. The table below is from the later base built
+from commit 815d745 (run flow-19, SIGNOFF PASS in signoff-15 and with `--release` in
+signoff-17), whose kit-update ECO of that time (eco-08) left 8 loads of one net over the
+320 ps slew bar and was not signed off.
+
+Main has moved on to release 1.1's flow (commit d3559e3 and later): an SRAM clock trim that
+measures the routed, extracted database instead of a table of past drift, a slew margin for
+the kit update derived from the global-route estimate's measured error, and an ECO that
+repairs slew and hold by driver Vt, load splitting and hold buffers with a route of the
+changed nets. On a rebuild of flow-19 (flow-20) that ECO mends eco-08's miss and meets
+`make eco-timing` and the sign-off's placement, frozen, electrical and routing checks
+(eco-11). The clean `make signoff` of d3559e3 for release 1.1 (run flow-21) had not ended
+when this was written; see Status.
 
 ## Targets and results
 
@@ -61,32 +67,33 @@ estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
-- Sign-off: base SIGNOFF PASS in signoff-15 and, with `--release`, in signoff-17 (flow-19).
-  The ECO on it fails in signoff-16 and signoff-18 on slew alone (below). Release 1.0 (flow-17
-  and eco-07) passed with `--release` on both databases (signoff-13 and signoff-14). The macro
-  views are typical only, so macro timing, power and IR drop are estimates. The DRC deck ran
-  on 77 of the die's 384 windows, and 135,948 markers in rules that stock blocks also break
-  were not judged.
+- Sign-off: the flow-19 base passed in signoff-15 and, with `--release`, in signoff-17. Its
+  ECO of that time failed in signoff-16 and signoff-18 on slew alone. Release 1.0 (flow-17
+  and eco-07) passed with `--release` on both databases (signoff-13 and signoff-14). The
+  macro views are typical only, so macro timing, power and IR drop are estimates. The DRC
+  deck ran on 77 of the die's 384 windows, and 135,948 markers in rules that stock blocks
+  also break were not judged.
 - Our own checks, run by `make signoff` on the final databases: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
   floorplan and scan targets (`make check-floorplan`), the four-state reset check
   (`make four-state`), clock arrival at the port registers and SRAMs (`make port-clocks`),
-  the ECO's change count and ban list (`make eco-check`) and the kit script's refusals
-  (`make kit-selftest`). Each has a case that it must reject and has been seen to reject.
-  `make eco-timing` times the ECO in both modes at SS and FF. It has no planted case, and was
-  seen to fail on eco-06's and eco-08's slew misses. All pass on the flow-19 base, and all
-  but `eco-timing` on the eco-08 ECO. The block is flat, so flat timing across a hierarchy
-  does not apply.
-- Open (`signoff/pending`): the ECO's slew. After the kit update, 8 loads of one net, driven
-  by an LVT BUFx10 to 32 inputs, are at up to 328.5 ps against 320 ps (305.6 ps on the base).
-  The ECO swaps Vt only on setup paths, so it never reaches that driver. The next step is to
-  swap a slew violator's driver to its SLVT twin in the ECO.
-- Not done: the ECO only swaps Vt. Resizing, buffering and hold buffers with a new detailed
-  route were tried (eco-04, eco-05) and the route did not converge, so the ECO relies on the
-  base's margins.
-- The base's setup margin at SS is +23.4 ps against the plan's 40 ps for the kit update.
-  The update took it to -15.0 ps, which the ECO closed with 117 swaps, so the margin was not
-  raised.
+  the routed-database stage's SRAM window check (`make trim-selftest`), the ECO's change
+  count and ban list (`make eco-check`) and the kit script's refusals (`make kit-selftest`).
+  Each has a case that it must reject and has been seen to reject. `make eco-timing` times
+  the ECO in both modes at SS and FF; it failed on eco-09's slew miss and passed on eco-11.
+  The block is flat, so flat timing across a hierarchy does not apply.
+- The kit-update ECO repairs slew by an SLVT driver and by splitting a net's far loads onto
+  a new buffer (shown on eco-08's miss in eco-09 and eco-11), and hold by hold buffers. The
+  hold repair is written but has not yet run on a database with a hold miss. Its route
+  passes twice over the whole die (about 10 minutes each, 29 GB on 8 threads).
+- Hold buffers are counted by class in runs/flow-20.rst: of 4,134, the input ports take
+  2,270 (the rail completion inputs 1,634) and scan-in paths 1,633. No fix is made yet.
+- The base's setup margin at SS is +23.4 ps (flow-19) against the plan's 40 ps for the kit
+  update. The update took it to -15.0 ps, which the ECO closed with 117 swaps, so the margin
+  was not raised.
+- The release candidate d3559e3 removes the well taps and end caps within 5 um of a cell
+  that its SRAM trim resizes (53 in flow-21), since the fill they share a master with was
+  told by master. Main removes fill only, by its instance names.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
