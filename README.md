@@ -23,8 +23,10 @@ the kit update derived from the global-route estimate's measured error, and an E
 repairs slew and hold by driver Vt, load splitting and hold buffers with a route of the
 changed nets. On a rebuild of flow-19 (flow-20) that ECO mends eco-08's miss and meets
 `make eco-timing` and the sign-off's placement, frozen, electrical and routing checks
-(eco-11). The clean `make signoff` of d3559e3 for release 1.1 (run flow-21) had not ended
-when this was written; see Status.
+(eco-11). The clean `make signoff` of d3559e3 for release 1.1 (run flow-21) stopped in the
+routed-database stage: after the trim one record FIFO's clock pins sat 45.0 ps ahead, outside
+the window, because the route of its resized branch took faster layers (runs/flow-21.rst and
+`signoff/pending`). So main does not yet sign off, and release 1.1 is not made.
 
 ## Targets and results
 
@@ -93,7 +95,7 @@ estimates.
   was not raised.
 - The release candidate d3559e3 removes the well taps and end caps within 5 um of a cell
   that its SRAM trim resizes (53 in flow-21), since the fill they share a master with was
-  told by master. Main removes fill only, by its instance names.
+  told by master. Main removes fill only, by its instance names (commit 71c7e63).
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
