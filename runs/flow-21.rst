@@ -71,8 +71,7 @@ mean ``clk`` arrival of 204.8 ps at FF, two figures where an SRAM has two clock 
 
 The two new sizes were legalized alone (no start cell moved) and their four branch nets were
 routed again with the 19 nets of the Vt swaps; the router ended clean after two passes (5, then
-0 violations). The
-mean moved from 204.8 to 205.3 ps.
+0 violations). The mean moved from 204.8 to 205.3 ps.
 
 Where it stopped
 ----------------
