@@ -316,7 +316,10 @@ Power and clock
   moved by up to 0.6 ps): it takes the Vt twin (RVT or LVT) that lands inside, which keeps
   the footprint and the wires, or else the size and Vt nearest the middle, legalized alone
   with its two nets routed again. That stage is extracted again and stops with an error if
-  any SRAM is still outside the window.
+  any SRAM is still outside the window. In flow-21 that check stopped the run: the record
+  FIFO's branch, whose first net runs about 125 um, routed again on faster layers and landed
+  22 ps further ahead than the trim's figure. A new size is therefore not yet a safe move on
+  a long branch, and the trim must measure again after its route.
   The window is checked on the routed database by ``make port-clocks``. Clock buffers and
   flops are LVT, except a trimmed SRAM branch buffer, which may be RVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes
