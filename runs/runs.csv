@@ -34,3 +34,4 @@ eco-09,2026-12-24,kit-update ECO on flow-20 with an SLVT driver for the slew mis
 eco-10,2026-12-24,kit-update ECO on flow-20 with load splitting and route (329 nets without wires; 937 violations in the first pass; stopped),,,,,,,,
 eco-11,2026-12-24,kit-update ECO on flow-20 with load splitting and route (clean route; eco-timing met with no electrical violation),16.0,0.0,3.4,0,0,,63529,
 flow-21,2026-12-24,trim (clean make signoff at d3559e3; routed-database stage stopped: u_record_queue.u_fifo_lo 45.0 ps ahead after the trim; slack from global-route estimates),41.1,0.0,9.8,0,0,,,
+eco-12,2026-12-24,kit-update ECO on flow-20 with the hold margin raised to 5 ps on a copy (6 hold buffers and the split; clean route; eco-timing met),16.0,0.0,5.7,0,0,,63535,
