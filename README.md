@@ -85,9 +85,10 @@ estimates.
   the ECO in both modes at SS and FF; it failed on eco-09's slew miss and passed on eco-11.
   The block is flat, so flat timing across a hierarchy does not apply.
 - The kit-update ECO repairs slew by an SLVT driver and by splitting a net's far loads onto
-  a new buffer (shown on eco-08's miss in eco-09 and eco-11), and hold by hold buffers. The
-  hold repair is written but has not yet run on a database with a hold miss. Its route
-  passes twice over the whole die (about 10 minutes each, 29 GB on 8 threads).
+  a new buffer (shown on eco-08's miss in eco-09 and eco-11), and hold by hold buffers
+  (exercised with a raised margin on a copy in eco-12: 6 buffers, hold at FF +3.35 to
+  +5.68 ps). Its route passes twice over the whole die (about 10 minutes each, 29 GB on
+  8 threads).
 - Hold buffers are counted by class in runs/flow-20.rst: of 4,134, the input ports take
   2,270 (the rail completion inputs 1,634) and scan-in paths 1,633. No fix is made yet.
 - The base's setup margin at SS is +23.4 ps (flow-19) against the plan's 40 ps for the kit
