@@ -122,7 +122,7 @@ $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route_spef.hash
 	    $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route_spef.log flow/extract.tcl
 
 # SRAM CLOCK TRIM ON EXTRACTED PARASITICS
-FLOW_TRIM_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/common.tcl flow/clock_arrival.tcl \
+FLOW_TRIM_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/common.tcl flow/clock_arrival.tcl flow/extract.tcl \
                    flow/repair.tcl flow/trim.tcl constraints/func.sdc
 
 $(FLOW_BUILD)/trim.hash: $(FLOW_TRIM_INPUTS) flow-force
