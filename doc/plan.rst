@@ -311,15 +311,19 @@ Power and clock
   where that is not enough) on its own parasitics, aiming at the middle of the window.
   Routing then moves each SRAM by its own amount, from -8.2 to +6.0 ps in flow-16 to
   flow-18, which depends on the placement and the tree. The routed-database stage therefore
-  measures every SRAM on the extracted wires and trims the last buffer of any branch that
-  lies more than 3.5 ps from the middle (1.5 ps inside the window, which the kit update
-  moved by up to 0.6 ps): it takes the Vt twin (RVT or LVT) that lands inside, which keeps
-  the footprint and the wires, or else the size and Vt nearest the middle, legalized alone
-  with its two nets routed again. That stage is extracted again and stops with an error if
-  any SRAM is still outside the window. In flow-21 that check stopped the run: the record
-  FIFO's branch, whose first net runs about 125 um, routed again on faster layers and landed
-  22 ps further ahead than the trim's figure. A new size is therefore not yet a safe move on
-  a long branch, and the trim must measure again after its route.
+  measures every SRAM on the extracted wires and trims any branch that lies more than
+  3.5 ps from the middle (1.5 ps inside the window, which the kit update moved by up to
+  0.6 ps). It first tries every mix of LVT and RVT twins of the branch's buffers, which keep
+  their footprints and wires, and keeps the mix with the fewest swaps that lands inside;
+  clock cells are never SLVT, so a branch that is late with every buffer LVT needs a new
+  size. Only then does one buffer of the branch take the size and Vt nearest the middle,
+  legalized alone with its nets routed again. A new size's figure is taken on the old wires,
+  and a long branch net can route quite differently: in flow-21 the record FIFO's branch,
+  whose first net runs about 125 um and had been routed largely on M3 and M4, routed again
+  on M5 and M6 and landed 22 ps further ahead than the trim's figure. So after each route
+  the trim extracts the database in a session of its own and measures every SRAM again,
+  for at most three rounds; a round of Vt swaps alone needs no route. The stage after it
+  extracts again and stops with an error if any SRAM is still outside the window.
   The window is checked on the routed database by ``make port-clocks``. Clock buffers and
   flops are LVT, except a trimmed SRAM branch buffer, which may be RVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes

@@ -78,9 +78,49 @@ close $slew_report
 puts "pins over 278 ps after the trim: [llength $violators]"
 set_max_transition 320.0 [current_design]
 
-# Every swap is reported to the global router, which crashes unless its incremental mode is on.
-# Ending that mode would drop the wires of each net that a swap touched, so it is left open.
+# Every change is reported to the global router, which crashes unless its incremental mode is on.
 global_route -start_incremental
+
+# HOLD
+# Global route repairs hold with the SRAMs where it put them, and the trim moves an SRAM's clock
+# pins by up to 5 ps afterwards: a later clock takes hold from the paths into the SRAM, an earlier
+# one from the paths out of it. On flow-21's routed database the trim took the context store's
+# pins 5.1 ps later and left its write data 1.17 ps short of hold at FF. Hold misses here get hold
+# buffers, as in the kit-update ECO: the nets that the repair changes are estimated from placement
+# and every other net keeps its extracted parasitics, so the SPEF is read again after the estimate.
+# The new buffers are legalized alone, no other cell moves, and their nets are routed.
+set hold_margin 2.0
+set hold [worst_slack -min]
+puts [format "worst hold %.2f ps before hold repair" $hold]
+if {$hold < $hold_margin} {
+    set start_cells {}
+    foreach inst [$block getInsts] {
+        dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/trim.spef
+    }
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            lappend changed $inst
+        } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+            error "hold repair changed the start cell $name"
+        }
+    }
+    puts "hold repair: [llength $changed] new cells"
+    report_eco $reports/eco_hold_repaired.txt
+    if {[llength $changed]} {
+        legalize_and_route $changed $start_cells $reports eco_hold
+        global_route -start_incremental
+    }
+}
+
+# Ending the router's incremental mode would drop the wires of each net that a swap touched, so
+# from here on it is left open.
 
 # VT SWAP
 # repair_timing cannot run here. Its moves build trees from global routes, which a session that
