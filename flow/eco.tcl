@@ -2,6 +2,7 @@ source flow/common.tcl
 read_db $build/trim.odb
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
@@ -109,6 +110,14 @@ if {$hold < $hold_margin} {
             lappend changed $inst
         } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
             error "hold repair changed the start cell $name"
+        }
+    }
+    # The fractional-drive hold cells (HB*xp67) are on the dont-use list for the kit update.
+    foreach inst $changed {
+        foreach pattern $::env(FLOW_DONT_USE) {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                error "hold repair used the dont-use cell [[$inst getMaster] getName] for [$inst getName]"
+            }
         }
     }
     puts "hold repair: [llength $changed] new cells"
