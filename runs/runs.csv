@@ -35,3 +35,4 @@ eco-10,2026-12-24,kit-update ECO on flow-20 with load splitting and route (329 n
 eco-11,2026-12-24,kit-update ECO on flow-20 with load splitting and route (clean route; eco-timing met with no electrical violation),16.0,0.0,3.4,0,0,,63529,
 flow-21,2026-12-24,trim (clean make signoff at d3559e3; routed-database stage stopped: u_record_queue.u_fifo_lo 45.0 ps ahead after the trim; slack from global-route estimates),41.1,0.0,9.8,0,0,,,
 eco-12,2026-12-24,kit-update ECO on flow-20 with the hold margin raised to 5 ps on a copy (6 hold buffers and the split; clean route; eco-timing met),16.0,0.0,5.7,0,0,,63535,
+flow-22,2026-12-24,trim and routed-database stages on flow-21's routed database (three trim rounds; all 19 SRAMs inside 22.3 to 28.0 ps; 10 hold buffers for the trim's hold miss; extracted),23.4,0.0,2.3,0,0,,,
