@@ -125,7 +125,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 |---|---|
 | `make test` | what CI runs: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan, cell and scan shift checks with their failing cases, and the four-state reset check |
 | `make bench` | the ten testbench runs in `signoff` |
-| `make place`, `make cts`, `make grt`, `make route`, `make trim`, `make eco`, `make final`, `make gds` | the base flow's stages into `build/flow/`, each redone only when its inputs' content changes (`trim` measures the SRAM clock pins and slews on the routed, extracted database and trims them) |
+| `make place`, `make cts`, `make grt`, `make route`, `make trim`, `make eco`, `make final`, `make gds` | the base flow's stages into `build/flow/`, each redone only when its inputs' content changes (`trim` measures the SRAM clock pins and slews on the routed, extracted database and trims them, measuring again after each route; `eco` checks the SRAM window, adds hold buffers where hold is under 2 ps and swaps Vt on setup paths) |
 | `make kit` | the updated kit (ban list, layer RC, extraction rules) derived from the installed platform into `build/kit/` |
 | `make eco-before`, `make kit-eco`, `make eco-timing`, `make eco-gds` | the kit-update ECO on the base's final database into `build/eco/`: timing before any change, the ECO, extracted timing after it, and its GDS |
 | `make check-floorplan`, `make check-cells`, `make scan-shift`, `make four-state`, `make port-clocks`, `make eco-check` | our own checks; each has a `-selftest` or `--cases` run that must fail on a broken input, `make kit-selftest` does the same for the kit script, and `make trim-selftest` for the routed-database stage's SRAM window check |
