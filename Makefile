@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 -include model/model.mk
 -include tests/scan.mk
 
-.PHONY: views views-base views-eco port-clocks port-clocks-selftest hold-buffers four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
+.PHONY: release views views-base views-eco port-clocks port-clocks-selftest hold-buffers four-state help lint bench mutants coverage early check check-cells check-cells-selftest test signoff
 
 help:
 	@echo "make test      checks run by CI: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -127,6 +127,8 @@ test: mutants early check four-state
 # ECO on that database with its own sign-off and checks, and the hand-off views of both. Each step
 # runs even when one before it failed, and the target fails if any did.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, after a change that moves them.
+# The release bars are a run of their own (make release): signoff compares a release's figures with
+# that record, so it refuses --release and --record in one run.
 ECO_SIGNOFF = -D variant=eco -D suffix=-eco
 SIGNOFF_RECORD ?=
 signoff: final gds
@@ -145,4 +147,12 @@ signoff: final gds
 	$(MAKE) port-clocks CLOCKS_DB=build/eco/final.odb CLOCKS_REPORTS=build/eco/reports \
 	    CLOCKS_RULES=build/kit/rcx_patterns.rules || status=1; \
 	$(MAKE) views || status=1; \
+	exit $$status
+
+# The release bars on both databases that make signoff built, in sign-off runs of their own, with
+# the figures compared against runs/signoff.csv; nothing may be open.
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(ECO_SIGNOFF) -j $(THREADS) --release --out build/signoff/release-eco || status=1; \
 	exit $$status

@@ -105,12 +105,12 @@ First review
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - pass: hold +3.9 ps at FF extracted after 4,134 hold buffers (flow-19, signoff-15),
-       1,060 of them at global route, where the input ports take 17 ps more margin.
-       By class (``make hold-buffers`` on flow-20, which repeats flow-19): 101 (2.4%)
-       protect SRAM inputs, 2,270 input ports (1,634 of them the rail completions), 1,633
-       scan-in paths and 112 register D inputs. All 19 SRAMs sit inside the window, 22.0
-       to 27.9 ps ahead (``port-clocks`` on flow-19)
+     - pass: hold +2.3 ps at FF extracted (flow-23, signoff-19, release 1.1), after 4,093
+       hold buffers from global route and ten more where the SRAM trim had moved the context
+       store's clock 5.1 ps later. By class (``make hold-buffers`` on flow-20, which repeats
+       flow-19's 4,134): 101 (2.4%) protect SRAM inputs, 2,270 input ports (1,634 of them the
+       rail completions), 1,633 scan-in paths and 112 register D inputs. All 19 SRAMs sit
+       inside the window, 22.3 to 28.0 ps ahead (``port-clocks`` on flow-23)
 
 Second review
 -------------

@@ -104,24 +104,29 @@ Port skew is the largest distance of a port register's clock arrival from the me
      - base: mean arrival, port skew (ps)
      - ECO: mean arrival, port skew (ps)
    * - ``clk``, SS
-     - 334.2, 41.8
-     - 343.0, 42.8
+     - 334.9, 42.6
+     - 343.7, 43.7
    * - ``clk``, FF
-     - 205.1, 34.6
-     - 210.1, 35.2
+     - 205.3, 34.8
+     - 210.4, 35.4
    * - ``reg_clk``, SS
      - 72.6, 1.5
-     - 73.9, 1.5
+     - 73.9, 1.6
    * - ``reg_clk``, FF
      - 42.6, 1.8
-     - 43.3, 1.8
+     - 43.2, 1.8
 
-The base figures are from run flow-19 and the ECO figures from run eco-08, and the sign-off
-of each run reads the same mean and port skew at SS. The limit on port skew is 60.2 ps for
-``clk``. At TT the sign-off puts the mean ``clk`` arrival at 250.9 ps (base) and 257.2 ps
-(ECO). The descriptor registers at the west pins sit behind clock gates and arrive earliest,
+The base figures are from run flow-23 and the ECO figures from run eco-13 (release 1.1). The
+sign-off of each (signoff-19 and signoff-20) reads the same mean at SS, and a port skew of
+42.6 and 43.7 ps. The limit on port skew is 60.2 ps for ``clk``. At TT the sign-off puts the
+mean ``clk`` arrival at 251.3 ps (base) and 257.7 ps (ECO). The descriptor registers at the west pins sit behind clock gates and arrive earliest,
 42 ps ahead of the mean at SS, and the completion capture registers at the east pins 26 ps
 behind it.
+
+Hold inside the block is +2.3 ps at FF on the base and +2.6 ps on the ECO database. Sign-off's
+closing notes for this kit report hold inside a block 4 to 6 ps worse in flat timing at a top
+than in the block alone, so a top that times this block flat should expect hold misses inside
+it and leave room for hold buffers; the block's own margin was not raised for it.
 
 Resets
 ------
@@ -174,8 +179,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
    :header-rows: 1
 
    * - figure
-     - base (signoff-15)
-     - ECO (signoff-16)
+     - base (signoff-19)
+     - ECO (signoff-20)
    * - static IR drop, VDD
      - 1.26% (8.8 mV)
      - 1.26% (8.8 mV)
@@ -200,43 +205,41 @@ base's final database. It first mends what the update breaks electrically: the d
 slew, capacitance or fanout miss takes its SLVT twin, and a net still over the bar has its far
 loads split onto a new buffer, legalized alone and routed with its nets (hold misses would
 get hold buffers the same way). It then swaps logic cells on the paths that the update made
-slow to their SLVT twins. The table is from the ECO of that time on flow-19 (eco-08), which
-only swapped. On a rebuild of flow-19 the present ECO (eco-11) added one buffer, split
-net11939 and met every slew limit, with setup +16.0 ps at SS and hold +3.4 ps at FF.
+slow to their SLVT twins. The table is from release 1.1 (flow-23 and eco-13). The base keeps
+every slew within 278 ps extracted, so the update raised no pin over the 320 ps bar and the
+ECO only swapped; its slew repair was shown on the earlier eco-08 miss in eco-11.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (flow-19)
+     - base (flow-23)
      - with the updated kit, before the ECO
-     - after the ECO (eco-08)
+     - after the ECO (eco-13)
    * - setup slack at SS (ps)
      - +23.4
-     - -15.0 (7 endpoints into the merge window)
-     - +16.0
+     - -12.2
+     - +13.6
    * - hold slack at FF (ps)
-     - +3.9
-     - +3.3
-     - +3.3
+     - +2.3
+     - +2.6
+     - +2.6
    * - worst slew at SS (ps, limit 320)
-     - 305.6
-     - 328.5 (8 loads of one net)
-     - 328.5, **missed**
+     - 265.5
+     -
+     - 285.7
    * - standard cells changed
      -
      -
-     - 117 Vt swaps (0.17%), none added, removed or moved
+     - 196 Vt swaps (0.29%), none added, removed or moved
    * - SLVT share
      - 16.3%
      -
-     - 16.4%
+     - 16.6%
 
 The ECO database keeps the base's outline, pins, macros, placement and wires. Only the Vt of
-117 logic cells differs. The eco-08 database misses the sign-off's 320 ps slew bar on 8 loads of one
-net (328.5 ps), so it is not signed off. The ECO of release 1.0 (eco-07 on flow-17) is. The
-present ECO's database may hold new buffers and new fill around them, never a moved or
-removed start cell.
+196 logic cells differs. Both databases passed sign-off (signoff-19 and signoff-20). An ECO
+may add buffers and fill around them, never move or remove a start cell.
 
 Rebuilding the databases
 ------------------------

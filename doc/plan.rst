@@ -322,8 +322,12 @@ Power and clock
   whose first net runs about 125 um and had been routed largely on M3 and M4, routed again
   on M5 and M6 and landed 22 ps further ahead than the trim's figure. So after each route
   the trim extracts the database in a session of its own and measures every SRAM again,
-  for at most three rounds; a round of Vt swaps alone needs no route. The stage after it
-  extracts again and stops with an error if any SRAM is still outside the window.
+  for at most three rounds; a round of Vt swaps alone needs no route (flow-22 and flow-23:
+  three rounds, all 19 SRAMs 22.3 to 28.0 ps ahead). The stage after it extracts again and
+  stops with an error if any SRAM is still outside the window. Hold was repaired at global
+  route with the SRAMs where global route put them, so a trim that moves an SRAM's clock later
+  takes hold from the paths into it (the context store lost 5.1 ps in flow-23): that stage
+  also adds hold buffers below a 2 ps margin, legalized alone and routed.
   The window is checked on the routed database by ``make port-clocks``. Clock buffers and
   flops are LVT, except a trimmed SRAM branch buffer, which may be RVT.
 - Scan: seven chains of ``clk`` flops and one of ``reg_clk`` flops, so no chain changes

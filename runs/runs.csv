@@ -36,3 +36,9 @@ eco-11,2026-12-24,kit-update ECO on flow-20 with load splitting and route (clean
 flow-21,2026-12-24,trim (clean make signoff at d3559e3; routed-database stage stopped: u_record_queue.u_fifo_lo 45.0 ps ahead after the trim; slack from global-route estimates),41.1,0.0,9.8,0,0,,,
 eco-12,2026-12-24,kit-update ECO on flow-20 with the hold margin raised to 5 ps on a copy (6 hold buffers and the split; clean route; eco-timing met),16.0,0.0,5.7,0,0,,63535,
 flow-22,2026-12-24,trim and routed-database stages on flow-21's routed database (three trim rounds; all 19 SRAMs inside 22.3 to 28.0 ps; 10 hold buffers for the trim's hold miss; extracted),23.4,0.0,2.3,0,0,,,
+flow-23,2026-12-24,final (make signoff of 4a1106b for release 1.1: all stages and own checks passed; its sign-off calls refused --record with --release; three trim rounds; 10 hold buffers after the trim),23.4,0.0,2.3,0,0,8907,63555,56.4
+eco-13,2026-12-24,kit-update ECO of flow-23 (196 Vt swaps; before -12.2 ps; no electrical or hold repair needed; eco-timing met),13.6,0.0,2.6,0,0,8907,63555,56.4
+signoff-19,2026-12-24,sign-off of the flow-23 base with --record (SIGNOFF PASS),23.4,0.0,2.3,0,0,8907,63555,56.4
+signoff-20,2026-12-24,sign-off of the eco-13 ECO with --record (SIGNOFF PASS),13.6,0.0,2.6,0,0,8907,63555,56.4
+signoff-21,2026-12-24,release sign-off of the flow-23 base (--release; SIGNOFF PASS; figures within the record),23.4,0.0,2.3,0,0,8907,63555,56.4
+signoff-22,2026-12-24,release sign-off of the eco-13 ECO (--release; SIGNOFF PASS; figures within the record),13.6,0.0,2.6,0,0,8907,63555,56.4

@@ -1,0 +1,67 @@
+flow-23: make signoff of 4a1106b, the base of release 1.1
+=========================================================
+
+``make signoff THREADS=8 SIGNOFF_RECORD="--record --release"`` ran from a fresh clone of commit
+4a1106b with an empty build folder, from 10:42 to 13:50 on 2026-12-24. Every stage, every own
+check, the kit, the kit-update ECO (eco-13), ``make eco-timing`` and the views of both databases
+ran and passed. Both of its ``signoff run`` calls were refused with "SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own": signoff 1.6d does not
+take ``--record`` and ``--release`` in one run, so make signoff ended with exit 2 on those two
+calls alone. The sign-offs were then run on this build, from the same checkout, without changing
+any file of the build: signoff-19 (base, ``--record``) and signoff-20 (ECO, ``--record``), both
+SIGNOFF PASS, and then signoff-21 and signoff-22 with ``--release``. ``make release`` now runs
+the release bars in runs of their own, after make signoff.
+
+Stages
+------
+
+Up to the routed database the stages repeat flow-21 exactly (synthesis 56,786 cells; global route
++41.05 ps setup and +9.80 ps hold at FF on its estimates; a clean detailed route in 52 minutes,
+26.3 GB at its peak). The trim then ran the three rounds of flow-22 with the same choices and
+figures (stage 12:15 to 12:55), and its slew step took ``host_cpl_data[8]``'s output buffer to
+SLVT, the one pin over 278 ps. The routed-database stage found all 19 SRAMs inside the window
+(22.3 to 28.0 ps ahead of the mean ``clk`` arrival of 205.3 ps at FF), hold at FF of -1.17 ps on
+the context store's write data, and added ten BUFx2 RVT hold buffers, legalized alone and routed
+clean; after 52 setup swaps, extracted: setup +23.36 ps at SS, hold +19.88 ps at SS and +2.31 ps
+at FF.
+
+Own checks on the base
+----------------------
+
+.. code-block:: text
+
+   check_cells: cells 63555, SLVT 10353 (16.3%), banned 0; utilization 56.4%   PASS
+   scan shift: 8 chains (7 x 1,205 to 1,206 and 1 x 82 flops), 0 mismatches     PASS
+   port clocks at FF: port skew 34.8 ps (limit 60.2), 19 SRAMs 22.3 to 28.0 ps ahead
+   check-floorplan, four-state, and each check's failing case (check-cells, scan-shift,
+   port-clocks, trim-selftest, kit-selftest, eco-check): rejected as they must be
+
+Sign-off (signoff-19, ``--record``: SIGNOFF PASS, 27 passed)
+------------------------------------------------------------
+
+.. code-block:: text
+
+   setup  +23.4 ps at SS (func and shift)      hold +19.9 ps at SS, +13.1 at TT, +2.3 at FF
+   worst slew 265.5 ps at SS (_073561_/A1)     port skew 42.6 ps at SS
+   placed cells 63,555; utilization (macros in) 85.7%; wire 671,796 um; router violations 0
+   IR drop 1.26% (8.8 mV); power 126.6 mW at TT (106.9 mW in the SRAMs, estimate)
+
+The layout picture (``doc/images/routed.png`` and its small copy) is this run's.
+
+What stays thin: hold at FF is +2.3 ps (flow-19 +3.9 ps). Sign-off's closing notes for this kit
+report hold inside a block 4 to 6 ps worse in flat timing at a top than alone.
+
+Release bars
+------------
+
+With the record written, ``signoff run ... --release`` ran on the same build for both databases,
+each in a folder of its own (14:26 to 14:41):
+
+.. code-block:: text
+
+   SIGNOFF PASS rendezvous_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults        (signoff-21)
+   SIGNOFF PASS rendezvous_engine-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults           (signoff-22)
+
+At 4a1106b ``signoff/pending`` still held the project's own ``trim`` row from flow-21, which is
+not one of the sign-off's keys and which flow-23 no longer bears out; it was removed in the
+commit that records this run.

@@ -10,51 +10,49 @@ SRAM macros.
 
 ![routed design](doc/images/routed_small.png)
 
-The current release is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07): both its
-databases gave SIGNOFF PASS with `--release` (signoff-13 and signoff-14), and one of its SRAMs
-sits 0.3 ps outside the planned clock window. The table below is from the later base built
-from commit 815d745 (run flow-19, SIGNOFF PASS in signoff-15 and with `--release` in
-signoff-17), whose kit-update ECO of that time (eco-08) left 8 loads of one net over the
-320 ps slew bar and was not signed off.
+The current release is 1.1, built from commit 4a1106b (runs flow-23 and eco-13): both its
+databases gave SIGNOFF PASS (signoff-19 and signoff-20, with `--record`) and then passed the
+release bars with `--release` (signoff-21 and signoff-22). Its `make signoff` ran from a fresh
+clone with an empty build folder; every stage and own check passed, but its two sign-off calls
+were given `--record --release` together, which signoff refuses, so the four sign-off runs were
+made on that same build afterwards. `make release` now runs the release bars on their own.
+The previous release is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07, with
+`--release` in signoff-13 and signoff-14); one of its SRAMs sits 0.3 ps outside the planned
+clock window.
 
-Main has moved on to release 1.1's flow (commit d3559e3 and later): an SRAM clock trim that
-measures the routed, extracted database instead of a table of past drift, a slew margin for
-the kit update derived from the global-route estimate's measured error, and an ECO that
-repairs slew and hold by driver Vt, load splitting and hold buffers with a route of the
-changed nets. On a rebuild of flow-19 (flow-20) that ECO mends eco-08's miss and meets
-`make eco-timing` and the sign-off's placement, frozen, electrical and routing checks
-(eco-11). The clean `make signoff` of d3559e3 for release 1.1 (run flow-21) stopped in the
-routed-database stage: after the trim one record FIFO's clock pins sat 45.0 ps ahead, outside
-the window, because the route of its resized branch took faster layers (runs/flow-21.rst and
-`signoff/pending`). So main does not yet sign off, and release 1.1 is not made.
+Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
+measures again after each route it makes) instead of a table of past drift, hold repair after
+that trim, a slew margin for the kit update derived from the global-route estimate's measured
+error, and a kit-update ECO that can repair slew and hold by driver Vt, load splitting and hold
+buffers with a route of the changed nets (shown on an earlier miss in eco-11 and eco-12).
 
 ## Targets and results
 
 The base column is the database built on the kit as installed, the ECO column the same
-database after the kit update. The base column comes from runs flow-19 and signoff-15 (signoff-17 read the same figures),
-the ECO column from runs eco-08 and signoff-16, unless a cell names another run. SRAM timing and
-power rest on the kit's typical-only macro views, so figures that involve the macros are
-estimates.
+database after the kit update. The base column comes from runs flow-23 and signoff-19, the ECO
+column from runs eco-13 and signoff-20 (release 1.1), unless a cell names another run. SRAM
+timing and power rest on the kit's typical-only macro views, so figures that involve the macros
+are estimates.
 
 | target | specification | base | ECO |
 |---|---|---|---|
-| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +23.4 ps at SS, extracted | +16.0 ps at SS (-15.0 ps before the ECO) |
-| hold | no violation at SS and FF, 10 ps uncertainty | +17.2 ps at SS, +3.9 ps at FF | +15.1 ps at SS, +3.3 ps at FF |
-| slew | at most 320 ps (the sign-off's bar) | met, worst 305.6 ps at SS | **missed**: 8 pins over, worst 328.5 ps at SS |
+| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +23.4 ps at SS, extracted | +13.6 ps at SS (-12.2 ps before the ECO) |
+| hold | no violation at SS and FF, 10 ps uncertainty | +19.9 ps at SS, +2.3 ps at FF | +18.8 ps at SS, +2.6 ps at FF |
+| slew | at most 320 ps (the sign-off's bar) | met, worst 265.5 ps at SS | met, worst 285.7 ps at SS |
 | port budgets | rail completions 65%, rail commands 45%, host 40%, status 50%, register port 50% | met in both modes | met in both modes |
-| port register skew of `clk` | at most 5% of the period (60.2 ps) | 41.8 ps at SS | 42.8 ps at SS |
-| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | 19 of 19 inside (22.0 to 27.9 ps) | 19 of 19 inside (21.5 to 28.5 ps) |
+| port register skew of `clk` | at most 5% of the period (60.2 ps) | 42.6 ps at SS | 43.7 ps at SS |
+| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | 19 of 19 inside (22.3 to 28.0 ps) | 19 of 19 inside (22.9 to 29.0 ps) |
 | sustained stripe rate | at least 95 per 100 cycles | 100 | same netlist |
 | completion stall cycles | 0 | 0 | same netlist |
 | one-stripe messages | one per two cycles | 50 per 100 cycles (bench run workload) | same netlist |
 | record latency east to west | at most 8 cycles | 7 | same netlist |
 | window depth W | 48 to 96, nearest 50,000 placed cells | 48 | 48 |
-| placed cells | about 50,000 | 56,786 synthesized, 63,528 routed (taps and fill aside) | 63,528 |
+| placed cells | about 50,000 | 56,786 synthesized, 63,555 routed (taps and fill aside) | 63,555 |
 | utilization | 52% at the floorplan | 52.2% at the floorplan, 56.4% routed (fill left out) | same |
 | outline | 1.6 tall to 1 wide, die at most 35,800 um2 | die 150.606 x 237.600 um, 35,784 um2 | same, frozen |
-| SLVT share | at most 35% of cells | 16.3% | 16.4% |
+| SLVT share | at most 35% of cells | 16.3% | 16.6% |
 | banned cells of the kit update | none | none | none |
-| cells changed by the ECO | at most 10% of standard cells | | 117 (0.17%), Vt swaps only |
+| cells changed by the ECO | at most 10% of standard cells | | 196 (0.29%), Vt swaps only |
 | scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,205 to 1,206 and 1 x 82 flops, all shifting | same |
 | static IR drop | at most 3% per net | 1.26% (8.8 mV) on the worse net | 1.26% (8.8 mV) |
 | power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.9 mW |
@@ -69,12 +67,12 @@ estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
-- Sign-off: the flow-19 base passed in signoff-15 and, with `--release`, in signoff-17. Its
-  ECO of that time failed in signoff-16 and signoff-18 on slew alone. Release 1.0 (flow-17
-  and eco-07) passed with `--release` on both databases (signoff-13 and signoff-14). The
-  macro views are typical only, so macro timing, power and IR drop are estimates. The DRC
-  deck ran on 77 of the die's 384 windows, and 135,948 markers in rules that stock blocks
-  also break were not judged.
+- Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
+  signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
+  eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
+  only, so macro timing, power and IR drop are estimates. The DRC deck ran on 77 of the die's
+  384 windows, and 135,327 markers in rules that stock blocks also break were not judged
+  (signoff-19).
 - Our own checks, run by `make signoff` on the final databases: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
   floorplan and scan targets (`make check-floorplan`), the four-state reset check
@@ -87,16 +85,29 @@ estimates.
 - The kit-update ECO repairs slew by an SLVT driver and by splitting a net's far loads onto
   a new buffer (shown on eco-08's miss in eco-09 and eco-11), and hold by hold buffers
   (exercised with a raised margin on a copy in eco-12: 6 buffers, hold at FF +3.35 to
-  +5.68 ps). Its route passes twice over the whole die (about 10 minutes each, 29 GB on
-  8 threads).
+  +5.68 ps). In eco-13 neither was needed: the base's slew margin kept every pin under the
+  bar after the update, and hold stayed above the 2 ps margin. Its route passes twice over
+  the whole die (about 10 minutes each, 29 GB on 8 threads).
+- The SRAM trim on the routed database took three rounds in flow-22 and flow-23: a resized
+  branch can land up to 22 ps from its figure once routed, so the trim measures again on a
+  new extraction after each route. Its Vt swaps moved the context store's clock 5.1 ps later,
+  which left its write data 1.17 ps short of hold at FF; the routed-database stage now adds
+  hold buffers (ten in flow-23).
 - Hold buffers are counted by class in runs/flow-20.rst: of 4,134, the input ports take
   2,270 (the rail completion inputs 1,634) and scan-in paths 1,633. No fix is made yet.
-- The base's setup margin at SS is +23.4 ps (flow-19) against the plan's 40 ps for the kit
-  update. The update took it to -15.0 ps, which the ECO closed with 117 swaps, so the margin
+- Weakness: hold at FF is +2.3 ps on the base and +2.6 ps on the ECO. Sign-off's closing
+  notes for this kit report hold inside a block 4 to 6 ps worse in flat timing at a top than
+  alone, so a top that times the block flat may find hold misses (integration notes, Clocks).
+- The base's setup margin at SS is +23.4 ps (flow-23) against the plan's 40 ps for the kit
+  update. The update took it to -12.2 ps, which the ECO closed with 196 swaps, so the margin
   was not raised.
-- The release candidate d3559e3 removes the well taps and end caps within 5 um of a cell
-  that its SRAM trim resizes (53 in flow-21), since the fill they share a master with was
-  told by master. Main removes fill only, by its instance names (commit 71c7e63).
+- Release 1.1's `make signoff` (4a1106b) passed `--record --release` to both sign-off calls,
+  which signoff 1.6d refuses in one run; both calls ended in SIGNOFF ERROR and make signoff
+  exited 2 on them alone. The four sign-off runs were then made on that build. From the next
+  commit on, make signoff records and `make release` applies the release bars.
+- The release candidate d3559e3 removed the well taps and end caps within 5 um of a cell
+  that its SRAM trim resized (53 in flow-21), since the fill they share a master with was
+  told by master. Fill has been removed by its instance names since commit 71c7e63.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
   segment 0's copy is read from, so no test can observe it.
@@ -134,6 +145,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make model-check` | the reference model's self-test and the freshness of `tb/vectors/` |
 | `make signoff` | everything above in one piece from a clean checkout: the base to GDS and its sign-off, our own checks, the kit, the ECO and its sign-off and checks, and the views; `SIGNOFF_RECORD=--record` also writes the figures to `runs/signoff.csv` |
+| `make release` | after `make signoff`, the release bars (`signoff run ... --release`) on both databases in runs of their own, their figures compared with `runs/signoff.csv` |
 
 The base is signed off with `signoff run signoff/rendezvous_engine.toml`, and the ECO with
 `signoff run signoff/rendezvous_engine.toml -D variant=eco -D suffix=-eco`, against the same
