@@ -25,6 +25,34 @@ the context store's write data, and added ten BUFx2 RVT hold buffers, legalized 
 clean; after 52 setup swaps, extracted: setup +23.36 ps at SS, hold +19.88 ps at SS and +2.31 ps
 at FF.
 
+Each SRAM before the trim (``reports/trim_sram_clocks.txt``, round 1) and after it (the
+routed-database stage's extraction, ``reports/eco_sram_clocks.txt``), in ps ahead of the mean
+``clk`` arrival at FF (204.8 ps before, 205.3 ps after), two figures where an SRAM has two
+clock pins; the window is 20 to 30 ps:
+
+.. code-block:: text
+
+   SRAM                                     before      after
+   u_command_queue_0.u_fifo                 27.6/26.8   27.8/27.0
+   u_command_queue_1.u_fifo                 22.1/21.2   25.8/25.0
+   u_command_queue_2.u_fifo                 25.1/24.3   24.5/23.7
+   u_command_queue_3.u_fifo                 28.5/27.7   25.4/24.6
+   u_context_store.u_ram                    29.5        24.3
+   u_progress_counter_0.u_bank0             28.5/27.6   24.9/24.0
+   u_progress_counter_0.u_bank1             24.3/23.4   24.7/23.8
+   u_progress_counter_1.u_bank0             24.9/24.0   25.5/24.5
+   u_progress_counter_1.u_bank1             22.8/22.6   23.0/22.9
+   u_progress_counter_2.u_bank0             28.6/27.8   25.4/24.6
+   u_progress_counter_2.u_bank1             27.5/26.7   27.7/26.8
+   u_progress_counter_3.u_bank0             27.9/27.0   28.0/27.2
+   u_progress_counter_3.u_bank1             26.0/25.2   26.2/25.3
+   u_record_queue.u_fifo_hi                 30.1/30.6   24.9/25.4
+   u_record_queue.u_fifo_lo                 17.5/16.7   23.7/22.9
+   u_stripe_table.u_ram0                    21.7        25.0
+   u_stripe_table.u_ram1                    23.2        22.3
+   u_stripe_table.u_ram2                    26.3        25.8
+   u_stripe_table.u_ram3                    26.2        26.0
+
 Own checks on the base
 ----------------------
 
