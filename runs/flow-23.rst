@@ -93,3 +93,28 @@ each in a folder of its own (14:26 to 14:41):
 At 4a1106b ``signoff/pending`` still held the project's own ``trim`` row from flow-21, which is
 not one of the sign-off's keys and which flow-23 no longer bears out; it was removed in the
 commit that records this run.
+
+Hold buffers by class
+---------------------
+
+``make hold-buffers HOLD_DB=<flow-23 final.odb>`` (run after the release, same script as on
+flow-20), extracted, FF; offsets against the mean ``clk`` arrival of 205.3 ps:
+
+.. code-block:: text
+
+   class                 count  share  capture offset (mean, range)        launch offset
+   input host_desc         538  13.1%  -30.1 ps (-34.8 to -23.8), 256 regs  reference register
+   input host_cpl            1   0.0%   +7.6 ps
+   input rail_cmd           13   0.3%   +2.0 ps (-8.4 to +11.5)
+   input rail_cpl         1630  39.7%   +9.5 ps (-9.2 to +22.5), 260 regs
+   input status_rail_up     22   0.5%   +7.1 ps
+   input reg                41   1.0%   -0.2 ps (reg_clk)
+   input scan_in            24   0.6%   +1.0 ps (-4.8 to +12.2)
+   scan-in                1620  39.5%   +3.2 ps (-33.9 to +22.5)            -4.8 ps (-35.2 to +22.4)
+   register D              108   2.6%   +3.7 ps (-6.5 to +22.4)             -22.3 ps (-34.1 to +18.2)
+   SRAM input               89   2.2%  -24.7 ps (-26.0 to -23.7)            -6.0 ps (-10.3 to -3.2)
+   mixed                    18   0.4%
+   total                  4104  6.46% of 63,555 standard cells
+   drives a hold buffer   2373  57.8%   (also counted above)
+
+The classes keep flow-20's shares within half a point.

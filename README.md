@@ -93,8 +93,9 @@ are estimates.
   new extraction after each route. Its Vt swaps moved the context store's clock 5.1 ps later,
   which left its write data 1.17 ps short of hold at FF; the routed-database stage now adds
   hold buffers (ten in flow-23).
-- Hold buffers are counted by class in runs/flow-20.rst: of 4,134, the input ports take
-  2,270 (the rail completion inputs 1,634) and scan-in paths 1,633. No fix is made yet.
+- Hold buffers are counted by class (`make hold-buffers`) in runs/flow-20.rst and, for
+  release 1.1, runs/flow-23.rst: of 4,104 (6.5% of the cells), the input ports take 2,269
+  (the rail completion inputs 1,630) and scan-in paths 1,620. No fix is made yet.
 - Weakness: hold at FF is +2.3 ps on the base and +2.6 ps on the ECO. Sign-off's closing
   notes for this kit report hold inside a block 4 to 6 ps worse in flat timing at a top than
   alone, so a top that times the block flat may find hold misses (integration notes, Clocks).
