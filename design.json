@@ -76,6 +76,7 @@
       "+test=port_reset",
       "+test=fences",
       "+test=walk",
+      "+test=release",
       "+test=vectors"
     ]
   },

@@ -234,7 +234,9 @@ A descriptor is taken at a transfer on the descriptor link. ``host_desc_ready`` 
 while the intake has room (a pin register and one spare slot) and the window entries
 already promised, descriptors still in the intake included, are fewer than W. It is low
 during a core reset and while a reassignment walk holds the planner. The intake needs no
-gap between descriptors.
+gap between descriptors. While the planner waits, the engine takes up to ten descriptors
+with stripes: five in the intake (pin register, spare slot and three stages) and five
+started messages, the one being planned included.
 
 The intake checks the descriptor:
 
@@ -257,7 +259,8 @@ and its record follows.
 
 Each message costs the context macro one write and one read, so messages of one stripe
 are planned at one every two cycles; messages of two stripes or more keep one stripe per
-cycle without a gap between messages.
+cycle without a gap between messages. Messages of one stripe keep one every two cycles
+while W / (round trip + 1) is at least 1.
 
 Rails are chosen by weighted round robin. A rail is eligible when its bit in
 ``RAIL_ENABLE`` is set, ``status_rail_up`` is high and the rail is not fenced. The planner
@@ -306,15 +309,22 @@ Fences
 ------
 
 Each rail has a timer. It counts cycles in which no completion from the rail is taken
-while the rail has commands outstanding (taken by the rail and not yet completed with a
-new bit) or a command waits at its pins (``rail_cmd_valid`` high, ``rail_cmd_ready`` low);
-a completion taken from the rail clears it, and so does a fence, which also clears the
-outstanding count. When it reaches ``RAIL_TIMEOUT`` (0 disables the
-timer), or when ``status_rail_up`` falls, the rail is fenced:
+while the rail owes work: commands still outstanding after the cycle's merge (taken by the
+rail and not yet completed with a new bit), or a command waiting at its pins
+(``rail_cmd_valid`` high, ``rail_cmd_ready`` low). In every other cycle the timer is zero,
+so a completion taken from the rail clears it and a rail that owes nothing keeps no count.
+A fence clears the timer and the outstanding count. The outstanding count stays zero
+while the rail is fenced, so a command taken while fenced is never outstanding. When the
+timer reaches ``RAIL_TIMEOUT`` (0 disables the fence by timer), or when ``status_rail_up`` falls,
+the rail is fenced:
 
 - ``status_rail_fenced[r]`` rises one cycle after the timer reaches ``RAIL_TIMEOUT``, or
   two edges after ``status_rail_up[r]`` falls, and stays high until the rail is released.
-  The timer is compared as greater or equal, so a lower ``RAIL_TIMEOUT`` can fence at once.
+  For ``RAIL_TIMEOUT`` = T, on a rail that owed nothing before and takes no completion
+  meanwhile, it is first sampled high T + 3 edges after the edge that samples the transfer
+  of a command that gets no completion, and T + 2 edges after the first edge that samples
+  a command waiting at the pins. The timer is compared as greater or equal, so a lower
+  ``RAIL_TIMEOUT`` can fence at once.
 - The rail's command FIFO is emptied and every command planned for the rail from then on
   is discarded. A command already in the rail's output register stays on the pins with
   ``rail_cmd_valid`` high until the rail takes it or ``status_rail_up[r]`` is low, and is
@@ -322,22 +332,33 @@ timer), or when ``status_rail_up`` falls, the rail is fenced:
   the waiting command at once, so ``rail_cmd_valid[r]`` falls at the second edge after the
   pin falls.
 - Every completion from the rail is taken and counted as stale.
+- Every stripe that the rail holds is marked as held at the fence: the issued stripes on
+  the rail in every window entry whose message has been planned, and in the message being
+  planned the stripes planned so far, one planned in the cycle of the fence included.
 - The planner finishes the message that it is planning and then pauses. A reassignment
   walk reads, for each valid window entry that is not done and whose message has been
-  planned, in index order, the stripe table row, and gives
-  every issued stripe that is on a fenced rail and whose bit is not set a new rail chosen
-  by weight among the eligible rails. It writes the row back and queues the commands.
-  One entry costs a read and a write-back cycle plus one cycle per command, and the walk
-  waits while the chosen rail's FIFO is full or no rail is eligible.
-- A rail fenced during a walk is emptied at once; the walk in progress finishes and is
-  followed by another walk over the whole window. The planner resumes when no walk is
-  pending.
+  planned, in index order, the stripe table row, and gives every held stripe whose bit is
+  not set a new rail chosen by weight among the eligible rails. It writes the row back,
+  which ends the hold of every stripe in it, and queues the commands. One entry costs a
+  read and a write-back cycle plus one cycle per command, and the walk waits while the
+  chosen rail's FIFO is full or no rail is eligible.
+- A rail fenced during a walk is emptied at once and its stripes are marked held in every
+  entry, the one being walked included, where the mark outlasts that entry's write-back.
+  The walk in progress finishes and is followed by another walk over the whole window. The
+  planner resumes when no walk is pending.
+
+A release ends no hold. The rail engine does not act on commands taken before it went
+down, so the stripes that a rail held at its fence are reissued even when the rail is
+released before the walk reaches their entry. Stripes that the planner or a walk gives
+the rail after its release are not reissued unless the rail is fenced again.
 
 All four rails are fenced after a core reset. A fenced rail is released only by a write of
 a one to its bit of ``RAIL_RELEASE``. The write is carried out only if every fenced rail
 with a one has seen ``status_rail_up[r]`` low in some cycle since its fence and sees it high
-now; otherwise it ends with ``reg_error`` and releases nothing. A one for a rail that is not
-fenced is ignored.
+now; otherwise it ends with ``reg_error`` and releases nothing. Only a low of
+``status_rail_up[r]`` sampled at or after the edge at which ``status_rail_fenced[r]`` rises
+counts, so a fall that fences the rail counts only if it lasts two cycles. A one for a rail
+that is not fenced is ignored.
 
 Registers
 ---------
@@ -374,7 +395,8 @@ are ignored on write; legality is judged on the listed fields only.
      - ``RAIL_TIMEOUT``
      - RW
      - 0x010000
-     - [23:0] cycles of ``clk``; 0 disables
+     - [23:0] cycles of ``clk``; 0 disables the fence by timer, not the count, so a later
+       non-zero value at or below the count fences at once
    * - 0x0010
      - ``RAIL_WEIGHT``
      - RW
@@ -384,14 +406,15 @@ are ignored on write; legality is judged on the listed fields only.
      - ``RAIL_RELEASE``
      - RW
      - 0xF
-     - read: [3:0] fenced, [7:4] ``status_rail_up`` low seen since the fence; write: a
+     - read: [3:0] fenced, [7:4] ``status_rail_up`` low seen since the fence, 0 for a rail
+       that is not fenced; write: a
        one in [3:0] releases that rail (see `Fences`_), zeros do nothing
    * - 0x0018
      - ``ENGINE_STATUS``
      - RO
      -
      - [3:0] ``status_rail_up``, [4] walk in progress or pending, [14:8] window entries
-       in use, [21:16] records queued and not yet taken by the host, the output register
+       allocated by the planner (descriptors still in the intake are not counted), [21:16] records queued and not yet taken by the host, the output register
        included, saturating at 63
    * - 0x0020
      - ``DESC_DROP_COUNT``
@@ -471,6 +494,9 @@ Register port reset (``reg_rst_n`` low), with ``rst_n`` high:
   began may or may not have been carried out; a read has no effect. A request raised while
   the reset lasts, or in the first cycle after it ends, is answered once the port has left
   reset and the previous request has finished in the core.
+
+With both resets asserted together, a request held through the register port's reset
+counts as raised when the port leaves reset.
 
 Where requests meet
 -------------------

@@ -136,9 +136,17 @@ Protocol decisions
 - The walk starts after the planner has finished its message. Commands planned for a
   fenced rail are discarded. The command in a fenced rail's output register stays until
   the rail takes it or goes down, because a valid may not be withdrawn before a transfer.
-- A rail fenced during a walk is emptied at once, and another whole walk follows the
-  current one. The selection of a walk (issued, on a fenced rail, not done) is idempotent,
-  so walking the window twice reissues nothing twice.
+- A fence marks the stripes that the rail holds: the rail in every planned window entry,
+  and in the message being planned only the stripes planned so far. The walk reissues the
+  marked stripes that are not done, and the row's write-back clears the entry's marks, so
+  walking the window twice reissues nothing twice. A release clears no mark, because the
+  rail engine has dropped every command it held: stripes held at the fence are reissued
+  even when the rail returns before the walk reaches them, while stripes planned on it
+  after the release stay where they are. The reassignment unit keeps one mark per entry
+  and rail (4 x W flops) and, per rail, the entry and the stripe count of the message that
+  was being planned at the fence.
+- A rail fenced during a walk is emptied at once and marked again in every entry, the one
+  being walked included, and another whole walk follows the current one.
 - A completion with a failing status sets a sticky error bit of its window entry, and the
   record reports status 1. The engine does not retry a failed stripe.
 

@@ -60,7 +60,8 @@ if {$plain > 0} {
 remove_buffers
 
 # OUTLINE
-# Standard cells of the scan netlist plus macros at 52% of the core, 1.6 times as tall as wide.
+# The outline is frozen with the RTL and held under the die area limit: a core 1.6 times as tall
+# as wide, sized when the scan netlist's cells and the macros filled 52% of it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -72,13 +73,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set aspect 1.6
-set site_width 0.054
-
-# Core height and margins are multiples of 2.16 um, which puts rows and the SRAMs' M4 pins on their tracks.
-set core_width [expr {$site_width * round(sqrt(($cell_area + $macro_area) / $utilization / $aspect) / $site_width)}]
-set core_height [expr {2.16 * round($aspect * $core_width / 2.16)}]
+set core_width 146.286
+set core_height 233.280
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

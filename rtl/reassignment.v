@@ -23,6 +23,9 @@ module reassignment #(
   input  wire                        planner_idle,
   input  wire [3:0]                  waiting_valid,
   input  wire [27:0]                 waiting_entry,
+  input  wire                        plan_valid,
+  input  wire [6:0]                  plan_entry,
+  input  wire [5:0]                  plan_count,
   input  wire [WINDOW_DEPTH-1:0]     entry_valid,
   input  wire [WINDOW_DEPTH-1:0]     entry_done,
   input  wire [8*WINDOW_DEPTH-1:0]   entry_context,
@@ -96,10 +99,14 @@ module reassignment #(
         waiting <= cmd_waiting[r];
       end
 
+      // The count falls only when the merge reports the new bit, a few cycles after the
+      // completion is taken, so the timer looks at what is left after this cycle's merge.
+      wire owing = (outstanding[r] > {11'd0, merged_new[r]}) | waiting;
+
       always @(posedge clk) begin
-        if (rst | rail_fenced[r] | cpl_taken[r])
+        if (rst | rail_fenced[r] | cpl_taken[r] | ~owing)
           timer[r] <= 24'd0;
-        else if ((outstanding[r] != 12'd0) | waiting)
+        else
           timer[r] <= timer[r] + 24'd1;
       end
     end
@@ -119,6 +126,18 @@ module reassignment #(
 
   assign walk_busy = walk_pending | walk_active;
 
+  // WAITING ENTRIES
+  // Entries still waiting in the planner have no row yet.
+  reg [W-1:0] waiting_mask;
+
+  always @* begin
+    for (i = 0; i < W; i = i + 1)
+      waiting_mask[i] = (waiting_valid[0] & (waiting_entry[6:0] == i[6:0]))
+                      | (waiting_valid[1] & (waiting_entry[13:7] == i[6:0]))
+                      | (waiting_valid[2] & (waiting_entry[20:14] == i[6:0]))
+                      | (waiting_valid[3] & (waiting_entry[27:21] == i[6:0]));
+  end
+
   // FIND
   // The next entry is found while the current one is read, so the row read
   // leaves from a flop. An entry found earlier that has since finished only
@@ -128,6 +147,7 @@ module reassignment #(
   wire [W-1:0] find_onehot = find_vector & ~find_below;
   wire         find_any    = |find_vector;
   reg  [7:0]   find_context;
+  reg  [6:0]   find_index;
 
   always @* begin
     find_below[0] = 1'b0;
@@ -137,12 +157,16 @@ module reassignment #(
 
   always @* begin
     find_context = 8'd0;
-    for (i = 0; i < W; i = i + 1)
+    find_index   = 7'd0;
+    for (i = 0; i < W; i = i + 1) begin
       find_context = find_context | ({8{find_onehot[i]}} & entry_context[8*i +: 8]);
+      find_index   = find_index | ({7{find_onehot[i]}} & i[6:0]);
+    end
   end
 
   reg         target_valid;
   reg [W-1:0] target_onehot;
+  reg [6:0]   target_index;
   reg [7:0]   target_context;
 
   wire finding = walk_active & ((phase == PHASE_FIND) | ((phase == PHASE_READ) & target_valid));
@@ -152,6 +176,7 @@ module reassignment #(
     if (finding) begin
       target_valid   <= find_any;
       target_onehot  <= find_onehot;
+      target_index   <= find_index;
       target_context <= find_context;
     end
   end
@@ -169,15 +194,80 @@ module reassignment #(
     end
   end
 
-  reg [7:0]  walk_context;
-  reg [1:0]  walk_generation;
-  reg [31:0] walk_bitmap;
+  reg [7:0]   walk_context;
+  reg [1:0]   walk_generation;
+  reg [31:0]  walk_bitmap;
+  reg [W-1:0] walk_onehot;
+  reg [6:0]   walk_index;
 
   always @(posedge clk) begin
     if (reading) begin
       walk_context    <= target_context;
       walk_generation <= target_generation;
       walk_bitmap     <= target_bitmap;
+      walk_onehot     <= target_onehot;
+      walk_index      <= target_index;
+    end
+  end
+
+  // HELD STRIPES
+  // A fence marks the rail in every planned entry, and in the message being planned only the
+  // stripes planned so far. The rail engine drops every command it held when it goes down, so a
+  // release keeps the marks, and only the walk's write-back of a row clears them.
+  reg  [W-1:0] held [0:3];
+  reg  [3:0]   partial_valid;
+  reg  [6:0]   partial_entry [0:3];
+  reg  [5:0]   partial_count [0:3];
+  reg  [3:0]   walk_held;
+  reg  [3:0]   refenced;          // fenced again since the row was read
+  wire         walk_clear;
+  wire [3:0]   held_clear = {4{walk_clear}} & walk_held & ~refenced;
+
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_held
+      wire [W-1:0] marked  = {W{fence_now[r]}} & ~waiting_mask;
+      wire [W-1:0] cleared = {W{held_clear[r]}} & walk_onehot;
+
+      always @(posedge clk) begin
+        if (rst)
+          held[r] <= {W{1'b0}};
+        else
+          held[r] <= entry_valid & (marked | (held[r] & ~cleared));
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          partial_valid[r] <= 1'b0;
+        end else if (fence_now[r]) begin
+          partial_valid[r] <= plan_valid;
+          partial_entry[r] <= plan_entry;
+          partial_count[r] <= plan_count;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reading)
+          walk_held[r] <= (|(target_onehot & held[r])) | fence_now[r];
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reading)
+      refenced <= 4'd0;
+    else
+      refenced <= refenced | fence_now;
+  end
+
+  // stripes of the walked entry that each rail held at its fence
+  reg [31:0] dead [0:3];
+  integer    rail;
+
+  always @* begin
+    for (rail = 0; rail < 4; rail = rail + 1) begin
+      for (i = 0; i < 32; i = i + 1)
+        dead[rail][i] = walk_held[rail]
+                      & ~(partial_valid[rail] & (partial_entry[rail] == walk_index) & (i >= partial_count[rail]));
     end
   end
 
@@ -192,7 +282,7 @@ module reassignment #(
   always @* begin
     for (i = 0; i < 32; i = i + 1)
       rdata_candidates[i] = table_rdata[128*(i/8) + 12*(i%8) + 2]
-                          & rail_fenced[table_rdata[128*(i/8) + 12*(i%8) +: 2]]
+                          & dead[table_rdata[128*(i/8) + 12*(i%8) +: 2]][i]
                           & ~walk_bitmap[i];
   end
 
@@ -228,6 +318,8 @@ module reassignment #(
   wire [25:0] stripe_bytes = is_last ? row_last_bytes : full_bytes;
 
   assign choice_take = fire;
+
+  assign walk_clear = (walk_active & (phase == PHASE_DATA) & ~(|rdata_candidates)) | (fire & last_command);
 
   reg [127:0] fields_next;
 
@@ -281,14 +373,9 @@ module reassignment #(
     end
   end
 
-  // Entries still waiting in the planner have no row yet and are left out.
   always @(posedge clk) begin
     if (walk_start) begin
-      for (i = 0; i < W; i = i + 1)
-        visit[i] <= ~(waiting_valid[0] & (waiting_entry[6:0] == i[6:0]))
-                  & ~(waiting_valid[1] & (waiting_entry[13:7] == i[6:0]))
-                  & ~(waiting_valid[2] & (waiting_entry[20:14] == i[6:0]))
-                  & ~(waiting_valid[3] & (waiting_entry[27:21] == i[6:0]));
+      visit <= ~waiting_mask;
     end else if (finding) begin
       visit <= visit & ~find_onehot;
     end

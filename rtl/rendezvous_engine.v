@@ -222,6 +222,9 @@ module rendezvous_engine #(
   wire [127:0] plan_table_data;
 
   wire         walk_active;
+  wire         plan_valid;
+  wire [6:0]   plan_entry;
+  wire [5:0]   plan_count;
   wire         walk_table_read;
   wire         walk_table_write;
   wire [7:0]   walk_table_address;
@@ -246,6 +249,9 @@ module rendezvous_engine #(
     .idle               (planner_idle),
     .waiting_valid      (waiting_valid),
     .waiting_entry      (waiting_entry),
+    .current_valid      (plan_valid),
+    .current_entry      (plan_entry),
+    .planned_count      (plan_count),
     .rail_enable        (rail_enable),
     .rail_up            (rail_up),
     .rail_fenced        (rail_fenced),
@@ -553,6 +559,9 @@ module rendezvous_engine #(
     .planner_idle     (planner_idle),
     .waiting_valid    (waiting_valid),
     .waiting_entry    (waiting_entry),
+    .plan_valid       (plan_valid),
+    .plan_entry       (plan_entry),
+    .plan_count       (plan_count),
     .entry_valid      (entry_valid),
     .entry_done       (entry_done),
     .entry_context    (entry_context),

@@ -18,6 +18,9 @@ module stripe_planner (
   output wire         idle,
   output reg  [3:0]   waiting_valid,
   output wire [27:0]  waiting_entry,
+  output reg          current_valid,
+  output reg  [6:0]   current_entry,
+  output wire [5:0]   planned_count,     // stripes of the current message planned after this edge
 
   // rail choice
   input  wire [3:0]   rail_enable,
@@ -73,7 +76,6 @@ module stripe_planner (
   assign choice_valid = |eligible;
 
   // CURRENT MESSAGE
-  reg         current_valid;
   reg  [7:0]  current_context;
   reg  [1:0]  current_generation;
   reg  [4:0]  current_exponent;
@@ -163,6 +165,7 @@ module stripe_planner (
 
   always @(posedge clk) begin
     if (move) begin
+      current_entry      <= waiting[0][52:46];
       current_context    <= waiting[0][7:0];
       current_generation <= waiting[0][9:8];
       current_last       <= waiting[0][14:10];
@@ -174,6 +177,8 @@ module stripe_planner (
       stripe <= stripe + 5'd1;
     end
   end
+
+  assign planned_count = {1'b0, stripe} + {5'd0, fire};
 
   // COMMAND
   wire [25:0] stripe_bytes = is_last ? current_last_bytes : current_full_bytes;

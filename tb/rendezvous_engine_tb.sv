@@ -132,6 +132,7 @@ module rendezvous_engine_tb;
     case (name)
       "workload":    watchdog_us = 60;
       "vectors":     watchdog_us = 120;
+      "release":     watchdog_us = 150;
       default:       watchdog_us = 100;
     endcase
     fork
@@ -151,6 +152,7 @@ module rendezvous_engine_tb;
       "port_reset":  test.run_port_reset();
       "fences":      test.run_fences();
       "walk":        test.run_walk();
+      "release":     test.run_release();
       "vectors":     test.run_vectors();
       default:       report_error("plusarg +test", "a known run", name);
     endcase

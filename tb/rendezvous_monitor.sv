@@ -135,7 +135,10 @@ module rendezvous_monitor
         if (rail_cmd_valid[r] && up_low_edges[r] >= 3 && !protocol_off)
           report_error($sformatf("rail %0d command while status_rail_up is low", r),
                        "removed by the second edge after the fall", "valid");
+        if (rail_cmd_valid[r] && !rail_cmd_ready[r] && !command_waiting[r])
+          wait_edge[r] = cycle;
         if (rail_cmd_valid[r] && rail_cmd_ready[r]) begin
+          take_edge[r] = cycle;
           take_command(r, data, fenced_seen[r] && held[r]);
           if (fenced_seen[r])
             held[r] = 0;

@@ -209,6 +209,9 @@ package rendezvous_tb_pkg;
   int        bubble_count[4] = '{0, 0, 0, 0};
   longint    bubble_cycle[4] = '{-1, -1, -1, -1};
   bit [45:0] command_log[4][$];           // kept for the vectors run
+  int        stripe_takes[int];            // by context * 32 + stripe, cleared by the test
+  longint    take_edge[4] = '{-1, -1, -1, -1};
+  longint    wait_edge[4] = '{-1, -1, -1, -1};  // first edge of a command waiting at the pins
   bit [127:0] record_log[$];
   bit        keep_logs = 0;
 
@@ -429,6 +432,10 @@ package rendezvous_tb_pkg;
     end
     m.issued[s] = 1;
     m.issues[s]++;
+    if (stripe_takes.exists(int'(c) * 32 + s))
+      stripe_takes[int'(c) * 32 + s]++;
+    else
+      stripe_takes[int'(c) * 32 + s] = 1;
     m.rail_of[s] = r;
     m.epoch_of[s] = fence_epoch[r];
     outstanding[r]++;

@@ -1346,8 +1346,84 @@ package rendezvous_test_pkg;
       check_counters();
     endtask
 
+    // RAIL TIMERS
+    // Edges from the edge that samples the start of a stall to the first edge that samples
+    // status_rail_fenced high, less RAIL_TIMEOUT. The monitor counts one edge per rising edge of clk.
+    localparam int TAKE_TO_FENCE_EDGES = 3;    // a command transfer that gets no completion
+    localparam int WAIT_TO_FENCE_EDGES = 2;    // a command waiting at the pins
+
+    // A rail whose only command has completed has nothing to time, even with a timeout of one cycle.
+    task idle_timer(int rail);
+      bit [3:0] fenced;
+      int       waited;
+      set_register(RAIL_TIMEOUT_ADDR, 0);
+      set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+      void'(send_new(4096));
+      drain();
+      cycles(100);
+      set_register(RAIL_TIMEOUT_ADDR, 1);
+      for (waited = 0; waited < 200 && pins.status_rail_fenced == 4'h0; waited++)
+        cycles(1);
+      fenced = pins.status_rail_fenced;
+      if (fenced != 4'h0) begin
+        report_error($sformatf("status_rail_fenced with RAIL_TIMEOUT 1 after the one command of rail %0d completed", rail),
+                     "0 for 200 cycles", $sformatf("%h after %0d cycles", fenced, waited));
+        set_register(RAIL_TIMEOUT_ADDR, 0);
+        for (int r = 0; r < 4; r++)
+          if (fenced[r])
+            reset_rail(r);
+        release_rails(fenced, 1);
+      end
+    endtask
+
+    // The rail either has completed nothing since its release or has completed one command, and the
+    // new command is either taken and held or left waiting at the pins.
+    task timeout_fence_edges(int rail, int timeout, bit completed, bit waiting);
+      longint start;
+      longint from;
+      int     edges;
+      int     expected = timeout + (waiting ? WAIT_TO_FENCE_EDGES : TAKE_TO_FENCE_EDGES);
+      string  what = $sformatf("timeout fence of rail %0d with RAIL_TIMEOUT %0d", rail, timeout);
+      what = {what, waiting ? ", command waiting at the pins" : ", command taken"};
+      what = {what, completed ? ", one completion before" : ", no completion since the release"};
+      set_register(RAIL_TIMEOUT_ADDR, 0);
+      set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+      if (completed) begin
+        void'(send_new(4096));
+        drain();
+        cycles(20);
+      end else begin
+        reset_rail(rail);
+        release_rails(4'h1 << rail, 1);
+      end
+      rail_hold[rail] = 1;
+      if (waiting)
+        rail_ready_pct[rail] = 0;
+      set_register(RAIL_TIMEOUT_ADDR, timeout);
+      start = cycle;
+      void'(send_new(4096));
+      wait_fenced(rail, timeout + 100);
+      from = waiting ? wait_edge[rail] : take_edge[rail];
+      if (from <= start)
+        report_error({what, ": start of the stall"}, "a command at the pins", "none");
+      else begin
+        edges = int'(fence_cycle[rail] - from);
+        note($sformatf("%s: status_rail_fenced first sampled high %0d edges after the stall began", what, edges));
+        assert (edges == expected)
+          else report_error({what, ": edges to the fence"}, $sformatf("%0d", expected), $sformatf("%0d", edges));
+      end
+
+      set_register(RAIL_TIMEOUT_ADDR, 0);
+      reset_rail(rail);
+      rail_ready_pct[rail] = 100;
+      release_rails(4'h1 << rail, 1);
+      rail_hold[rail] = 0;
+      drain();
+    endtask
+
     // RUN: FENCES
     task run_fences();
+      int        timeouts[3] = '{5, 40, 200};
       rail_completion_t kept[$];
       int        reissues_before;
       longint    first_fence;
@@ -1508,6 +1584,16 @@ package rendezvous_test_pkg;
         report_error("descriptors after a core reset", "two taken and waiting", $sformatf("%0d in flight", active.size()));
       recover_rails();
       drain();
+      check_counters();
+
+      // Rail timers
+      set_latency(8, 8);
+      for (int rail = 0; rail < 4; rail++)
+        idle_timer(rail);
+      foreach (timeouts[i])
+        for (int kind = 0; kind < 4; kind++)
+          timeout_fence_edges((i + kind) % 4, timeouts[i], kind[0], kind[1]);
+      set_register(RAIL_ENABLE_ADDR, 32'hF);
       check_counters();
     endtask
 
@@ -1671,6 +1757,342 @@ package rendezvous_test_pkg;
       source_stop();
       drain();
       check_counters();
+    endtask
+
+    // RUN: RELEASE
+    // Every case starts from a core reset, so that messages lost in one case do not hold up the next.
+    task fresh_start();
+      source_on = 0;
+      rail_hold = 4'h0;
+      rail_repeat = 4'h0;
+      for (int r = 0; r < 4; r++) begin
+        rail_queue[r].delete();
+        rail_ready_pct[r] = 100;
+        command_log[r].delete();
+      end
+      keep_logs = 0;
+      record_log.delete();
+      bring_up();
+      set_register(RAIL_TIMEOUT_ADDR, 0);
+      set_latency(10, 10);
+      start_segment(0, 4'hF);
+      stripe_takes.delete();
+      reissue_count = 0;
+      reissue_by_rail = '{0, 0, 0, 0};
+    endtask
+
+    function int commands_taken();
+      return rail_taken_commands[0] + rail_taken_commands[1] + rail_taken_commands[2] + rail_taken_commands[3];
+    endfunction
+
+    task wait_taken(int count, int limit, int start = -1);
+      if (start < 0)
+        start = commands_taken();
+      for (int waited = 0; waited < limit && commands_taken() < start + count; waited++)
+        cycles(1);
+      if (commands_taken() < start + count)
+        report_error("commands taken by the rails", $sformatf("%0d", count), $sformatf("%0d", commands_taken() - start));
+    endtask
+
+    // The rail engine is reset and drops every command it holds.
+    task rail_down(int rail);
+      rail_up[rail] = 0;
+      rail_queue[rail].delete();
+      wait_fenced(rail, 8);
+    endtask
+
+    task check_walk_busy(string when);
+      bit [31:0] status;
+      read_register(ENGINE_STATUS_ADDR, status);
+      if (!status[4])
+        report_error($sformatf("ENGINE_STATUS walk bit %s", when), "1, walk under way", "0");
+    endtask
+
+    task check_records(longint earlier, int expected, string what);
+      if (records_delivered - earlier != expected)
+        report_error($sformatf("records after %s", what), $sformatf("%0d", expected),
+                     $sformatf("%0d", records_delivered - earlier));
+    endtask
+
+    function void check_takes(int context_id, int first, int last, int expected, string what);
+      for (int s = first; s <= last; s++) begin
+        int key = context_id * 32 + s;
+        int seen = stripe_takes.exists(key) ? stripe_takes[key] : 0;
+        if (seen != expected) begin
+          report_error($sformatf("%s: commands taken for context %0d stripe %0d", what, context_id, s),
+                       $sformatf("%0d", expected), $sformatf("%0d", seen));
+          return;
+        end
+      end
+    endfunction
+
+    // The planner finishes its message before any reissue, so the rail's first commands after the
+    // fence are that message's remaining stripes in order. Returns the first of them.
+    function int check_live_first(int rail, int context_id, string what);
+      int first;
+      if (command_log[rail].size() == 0) begin
+        report_error($sformatf("%s: commands on rail %0d", what, rail), "the rest of the message", "none");
+        return 0;
+      end
+      first = int'(command_log[rail][0][14:10]);
+      if (command_log[rail][0][7:0] != 8'(context_id) || first == 0 || command_log[rail].size() < 32 - first) begin
+        report_error($sformatf("%s: first command on rail %0d", what, rail),
+                     $sformatf("context %0d at a stripe above 0", context_id),
+                     $sformatf("context %0d stripe %0d", command_log[rail][0][7:0], first));
+        return 0;
+      end
+      for (int s = first; s < 32; s++)
+        if (command_log[rail][s - first][7:0] != 8'(context_id) || int'(command_log[rail][s - first][14:10]) != s) begin
+          report_error($sformatf("%s: command %0d on rail %0d", what, s - first, rail),
+                       $sformatf("context %0d stripe %0d", context_id, s),
+                       $sformatf("context %0d stripe %0d", command_log[rail][s - first][7:0],
+                                 command_log[rail][s - first][14:10]));
+          break;
+        end
+      return first;
+    endfunction
+
+    // Rail 0 holds all 1,536 stripes of a full window when it goes down, and is released a few dozen
+    // cycles into the walk. With fence_again it holds the stripes that the walk then gives it, and
+    // goes down and is released a second time while the walk is still under way.
+    task release_during_walk(bit fence_again);
+      string  what = "rail 0 released early in a walk";
+      longint records = records_delivered;
+      int     taken;
+      int     held_again = 0;
+      if (fence_again)
+        what = "rail 0 fenced twice in a walk";
+      fresh_start();
+      set_register(RAIL_ENABLE_ADDR, 32'h1);
+      rail_hold[0] = 1;
+      for (int i = 0; i < 48; i++)
+        void'(send_new(131072));
+      wait_taken(48 * 32, 4000);
+      set_register(RAIL_ENABLE_ADDR, 32'hF);
+
+      rail_down(0);
+      rail_hold[0] = fence_again;
+      cycles(28);
+      rail_up[0] = 1;
+      cycles(4);
+      taken = rail_taken_commands[0];
+      release_rails(4'h1, 1);
+      note($sformatf("%s: %0d reissues when status_rail_fenced[0] fell", what, reissue_count));
+      check_walk_busy("after the release of rail 0");
+
+      if (fence_again) begin
+        cycles(60);
+        rail_down(0);
+        held_again = rail_taken_commands[0] - taken;
+        rail_hold[0] = 0;
+        cycles(28);
+        rail_up[0] = 1;
+        cycles(4);
+        release_rails(4'h1, 1);
+        note($sformatf("%s: rail 0 took %0d reissues between its fences, %0d reissues in all at the second release",
+                       what, held_again, reissue_count));
+        check_walk_busy("after the second release of rail 0");
+      end
+
+      drain(8000);
+      check_records(records, 48, what);
+      if (reissue_count != 48 * 32 + held_again)
+        report_error($sformatf("%s: reissues", what), $sformatf("%0d", 48 * 32 + held_again), $sformatf("%0d", reissue_count));
+      check_counters();
+    endtask
+
+    // Twenty messages on every rail, with every rail down at once so that the walk has no eligible rail.
+    task release_all_rails(bit one_at_a_time);
+      string  what = "all rails down, released together";
+      longint records = records_delivered;
+      if (one_at_a_time)
+        what = "all rails down, released one at a time";
+      fresh_start();
+      rail_hold = 4'hF;
+      for (int i = 0; i < 20; i++)
+        void'(send_new(6 * 4096));
+      wait_taken(20 * 6, 1000);
+      for (int r = 0; r < 4; r++) begin
+        rail_up[r] = 0;
+        rail_queue[r].delete();
+      end
+      rail_hold = 4'h0;
+      cycles(100);
+      if (pins.status_rail_fenced != 4'hF)
+        report_error($sformatf("%s: status_rail_fenced", what), "F", $sformatf("%h", pins.status_rail_fenced));
+      check_walk_busy("with every rail fenced");
+      rail_up = 4'hF;
+      cycles(4);
+      if (one_at_a_time)
+        for (int r = 0; r < 4; r++) begin
+          release_rails(4'h1 << r, 1);
+          cycles(30);
+        end
+      else
+        release_rails(4'hF, 1);
+      drain(4000);
+      check_records(records, 20, what);
+      if (reissue_count != 20 * 6)
+        report_error($sformatf("%s: reissues", what), $sformatf("%0d", 20 * 6), $sformatf("%0d", reissue_count));
+      check_counters();
+    endtask
+
+    // The only enabled rail goes down while the planner is inside a message, behind a full FIFO. The
+    // planner finishes the message on the rail once it is released, or with move_rail on another rail
+    // that RAIL_ENABLE then selects. In that case the fenced rail is released while the walk waits
+    // for room on the new rail. The rail that takes the commands holds its completions until every
+    // stripe has reached it once, so the live stripes are still open when the walk reads their row.
+    task fence_mid_message(int rail, bit move_rail);
+      string  what = $sformatf("rail %0d down in the middle of a message", rail);
+      int     target = move_rail ? (rail + 1) % 4 : rail;
+      longint records = records_delivered;
+      int     first;
+      int     taken;
+      if (move_rail)
+        what = $sformatf("%s, planner moved to rail %0d", what, target);
+      fresh_start();
+      set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+      rail_hold[rail] = 1;
+      send(10, 32 * 4096);
+      wait_taken(32, 500);
+      rail_ready_pct[rail] = 0;
+      send(11, 20 * 4096);
+      send(12, 32 * 4096);
+      cycles(150);
+
+      keep_logs = 1;
+      rail_down(rail);
+      taken = commands_taken();
+      rail_hold[target] = 1;
+      rail_ready_pct[rail] = 100;
+      cycles(28);
+      for (int r = 0; r < 4; r++)
+        command_log[r].delete();
+      if (move_rail) begin
+        rail_ready_pct[target] = 0;
+        set_register(RAIL_ENABLE_ADDR, 32'h1 << target);
+        cycles(100);
+      end
+      rail_up[rail] = 1;
+      cycles(4);
+      release_rails(4'h1 << rail, 1);
+      if (move_rail) begin
+        check_walk_busy($sformatf("after the release of rail %0d", rail));
+        rail_ready_pct[target] = 100;
+      end
+      wait_taken(32 + 20 + 32, 2000, taken);
+      cycles(20);
+      rail_hold = 4'h0;
+      drain(4000);
+      keep_logs = 0;
+      check_records(records, 3, what);
+      first = check_live_first(target, 12, what);
+      note($sformatf("%s: %0d stripes of the last message planned before the fall", what, first));
+      check_takes(10, 0, 31, 2, what);
+      check_takes(11, 0, 19, 1, what);
+      check_takes(12, 0, 31, 1, what);
+      check_counters();
+    endtask
+
+    // The same rail goes down twice before the walk starts. The planner waits inside a message behind
+    // a full FIFO at the first fall, and the second fall follows the first release within a few
+    // cycles, while the planner is back inside that message. Stripes planned between the two fences
+    // are held by the second one. Completions are held until the walk has sent its reissues.
+    task fence_twice_before_walk(int rail);
+      string  what = $sformatf("rail %0d fenced twice before the walk", rail);
+      longint records = records_delivered;
+      int     first;
+      bit     error;
+      fresh_start();
+      set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+      rail_hold[rail] = 1;
+      send(20, 32 * 4096);
+      wait_taken(32, 500);
+      rail_ready_pct[rail] = 0;
+      send(21, 32 * 4096);
+      send(22, 32 * 4096);
+      send(23, 32 * 4096);
+      cycles(150);
+      rail_down(rail);
+      cycles(28);
+      rail_up[rail] = 1;
+      cycles(4);
+
+      // The register handshake ends some 40 cycles after the release acts, so the second fall
+      // is timed from status_rail_fenced instead.
+      fork
+        write_register(RAIL_RELEASE_ADDR, 32'h1 << rail, 0, error);
+        begin
+          for (int waited = 0; waited < 200 && fenced_seen[rail]; waited++)
+            cycles(1);
+          if (fenced_seen[rail])
+            report_error($sformatf("status_rail_fenced[%0d] after RAIL_RELEASE", rail), "low", "high");
+          cycles(4);
+          rail_down(rail);
+        end
+      join
+      release_allowed = 4'h0;
+      cycles(28);
+      rail_up[rail] = 1;
+      cycles(4);
+      release_rails(4'h1 << rail, 1);
+      cycles(100);
+
+      keep_logs = 1;
+      for (int r = 0; r < 4; r++)
+        command_log[r].delete();
+      rail_ready_pct[rail] = 100;
+      wait_taken(3 * 32, 2000);
+      cycles(20);
+      rail_hold[rail] = 0;
+      drain(4000);
+      keep_logs = 0;
+      check_records(records, 4, what);
+      first = check_live_first(rail, 22, what);
+      note($sformatf("%s: %0d stripes of context 22 planned before the second fall", what, first));
+      check_takes(20, 0, 31, 2, what);
+      for (int c = 21; c < 24; c++)
+        check_takes(c, 0, 31, 1, what);
+      check_counters();
+    endtask
+
+    // A timeout fence at each stripe of a message on the only enabled rail, the stripe planned in
+    // the cycle of the fence included. The sweep stops at the first timeout that loses a message.
+    task timeout_fence_sweep();
+      fresh_start();
+      set_latency(8, 8);
+      for (int timeout = 1; timeout <= 30; timeout++) begin
+        int     rail = timeout % 4;
+        int     errors = error_count;
+        longint records = records_delivered;
+        set_register(RAIL_ENABLE_ADDR, 32'h1 << rail);
+        set_register(RAIL_TIMEOUT_ADDR, timeout);
+        rail_hold[rail] = 1;
+        void'(send_new(32 * 4096));
+        wait_fenced(rail, timeout + 100);
+        set_register(RAIL_TIMEOUT_ADDR, 0);
+        reset_rail(rail);
+        release_rails(4'h1 << rail, 1);
+        rail_hold[rail] = 0;
+        drain(3000);
+        check_records(records, 1, $sformatf("a timeout fence after %0d cycles", timeout));
+        if (error_count != errors) begin
+          note($sformatf("timeout sweep stopped at RAIL_TIMEOUT %0d on rail %0d", timeout, rail));
+          break;
+        end
+      end
+      check_counters();
+    endtask
+
+    task run_release();
+      release_during_walk(0);
+      release_all_rails(0);
+      release_all_rails(1);
+      fence_mid_message(2, 0);
+      fence_mid_message(3, 1);
+      timeout_fence_sweep();
+      release_during_walk(1);
+      fence_twice_before_walk(1);
     endtask
 
     // RUN: VECTORS
