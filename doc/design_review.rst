@@ -167,3 +167,61 @@ Second review
        command.
      - bench: odd lengths checked against the scoreboard; reference model vectors
      - pass: runs descriptors and vectors
+
+Reassignment after RTL freeze
+-----------------------------
+
+These cases concern the walk rule and the rail timer. They were worked through the
+interface specification, the testbench and the stripe protocol model, together with the
+mends considered for them. The walk rule and the timer in Interface, Fences are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 20 8
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1. A rail released before the walk reaches an entry drops out of a selection made
+       by the live fence state. With 48 messages of 32 stripes on rail 0, released 34 cycles
+       after its fall, 46 messages never complete. With all four rails down and released
+       together, 19 of 20 hang.
+     - high
+     - A fence marks the stripes that the rail holds, and only the walk's write-back clears
+       the marks. A release clears none.
+     - bench: rail released early in a walk, all rails down and released together or in
+       turn; stripe protocol model
+     - pass: run release
+   * - 2. A snapshot of the fenced rails at walk start reissues the stripes that the
+       planner gives the released rail while finishing its message, so they are sent twice.
+     - high
+     - In the message being planned only the stripes planned before the fence are held,
+       one planned in the cycle of the fence included.
+     - bench: one enabled rail down in mid-message, released or replaced by an enable
+       write; a fence at every stripe of a message
+     - pass: run release
+   * - 3. Keeping a released rail out of the planner's choice until the walk starts
+       deadlocks when it is the only enabled rail: the planner waits for a rail and the
+       walk for the planner.
+     - high
+     - The released rail is eligible at once; the marks tell its old stripes from new ones.
+     - bench: one enabled rail down in mid-message and released
+     - pass: run release
+   * - 4. One fence toggle per rail, stored with each stripe, cannot tell a rail fenced
+       twice before the walk reaches an entry from one never fenced.
+     - high
+     - A mark per entry and rail, set at every fence, kept through a fence during the
+       entry's walk.
+     - bench: the same rail fenced twice during a walk and before one
+     - pass: run release
+   * - 5. The outstanding count falls only when the merge reports the new bit, after the
+       timer has counted once more, so an idle rail keeps a count of 1. RAIL_TIMEOUT = 1
+       then fences a healthy idle rail, and any later timeout fence comes one edge early.
+     - low
+     - The timer counts only while work is owed after the cycle's merge or a command
+       waits, and is zero otherwise.
+     - bench: idle rail with RAIL_TIMEOUT 1 on every rail; edges from a stall to the fence
+       at three timeouts
+     - pass: run fences, T + 3 and T + 2 edges

@@ -216,7 +216,8 @@ length [95:64], generation [97:96], exponent [102:98], stripes [108:103], descri
 
 Stripe table row (512 bits, internal, four 128-bit segments; segment k holds stripes 8k to
 8k+7): stripe 8k+j occupies bits [12j+11:12j] of segment k as rail [1:0], issued [2],
-reissued [3] and zero above; bits [127:96] of every segment hold the message's exponent [100:96] and last
+reissued [3], held [4] (set by a walk's write-back for a stripe that a rail fenced during
+that entry's walk still holds) and zero above; bits [127:96] of every segment hold the message's exponent [100:96] and last
 stripe bytes_minus_one [126:101]. The planner writes all four segments for every message,
 with zero fields for stripes at or above the stripe count, so a walk never sees a stripe
 of an earlier use of the context.
@@ -343,7 +344,8 @@ the rail is fenced:
   read and a write-back cycle plus one cycle per command, and the walk waits while the
   chosen rail's FIFO is full or no rail is eligible.
 - A rail fenced during a walk is emptied at once and its stripes are marked held in every
-  entry, the one being walked included, where the mark outlasts that entry's write-back.
+  entry. In the entry being walked, the stripes that the rail holds when the row is written
+  back stay held, while a stripe that the walk gives the rail after its release does not.
   The walk in progress finishes and is followed by another walk over the whole window. The
   planner resumes when no walk is pending.
 

@@ -2,9 +2,9 @@ Rendezvous striping engine: protocol models
 ===========================================
 
 The stripe reissue and the completion merge are the engine's replay and ordering rules, so
-we model-checked both in Murphi (rumur) before their RTL exists. A transaction-level
-reference model in Python gives the expected commands and records for the bench. Section
-names below refer to "Rendezvous striping engine: interface".
+we model-checked both in Murphi (rumur). A transaction-level reference model in Python
+gives the expected commands and records for the bench. Section names below refer to
+"Rendezvous striping engine: interface".
 
 Models
 ------
@@ -29,6 +29,18 @@ reset is a fall of ``status_rail_up`` for one cycle. Progress words are counted 
 Both models keep the stripe table rows from one use to the next, and the stripe protocol
 also keeps them through a core reset, as the macros do.
 
+Both models hold stripes for the walk as the engine must (see `Release before the walk`_).
+A fence marks every stripe that the rail carries and whose bit is not set, in every entry
+whose message has been planned and, in the message being planned, among the stripes
+planned so far. A walk reissues exactly the marked stripes, and a stripe's mark ends when
+the walk queues its new command. A fence while the walk has an entry marks that entry's
+stripes by the rails that the walk has given them, which its write-back will store. A
+release clears no mark.
+
+A stripe is lost when no rail that is not fenced has its command (in the FIFO, the output
+register or the rail engine) or its completion. The models compute this from the state, so
+it costs no state bits.
+
 Properties
 ~~~~~~~~~~
 
@@ -49,6 +61,9 @@ Properties
      - no command for a stripe past the stripe count of the current use
    * - stripe protocol
      - a stripe owed by a fenced rail always lies ahead of a pending or running walk
+   * - both
+     - a lost stripe of a message that is not done is held and lies ahead of a pending or
+       running walk
    * - stripe protocol
      - from every state, a state with every message recorded can be reached
    * - merge pipeline
@@ -62,7 +77,8 @@ Results
 -------
 
 ``make model`` runs five configurations with 4 threads, each limited to 300 s, and fails on
-any error or time-out. The full run takes about 4.5 minutes.
+any error or time-out. The figures below are from one ``make model`` run of the present
+models, which took 7 minutes including the builds.
 
 .. list-table::
    :header-rows: 1
@@ -79,42 +95,63 @@ any error or time-out. The full run takes about 4.5 minutes.
      - 2
      - 2
      - 0 or 1
-     - 9,830,827
-     - 115 s
+     - 9,956,999
+     - 152 s
    * - stripe_two_stripes
      - 2
      - 1
      - 1
      - 0 to 2
-     - 337,808
-     - 2 s
+     - 353,456
+     - 4 s
    * - stripe_three_rails
      - 3
      - 1
      - 1
      - 0 or 1
-     - 310,714
-     - 4 s
+     - 308,974
+     - 5 s
    * - merge_two_entries
      - 2
      - 2
      - 2
      - 1
-     - 8,747,067
-     - 114 s
+     - 11,958,941
+     - 203 s
    * - merge_two_stripes
      - 2
      - 1
      - 1
      - 2
-     - 2,801,075
-     - 19 s
+     - 3,367,653
+     - 30 s
 
 Command FIFOs, rail engines and completion paths hold one entry each. Every run ends with
-no error found. Two contexts with messages of two stripes did not finish within 300 s in
-either model (more than 68 million states in the stripe protocol), so each model is run in
-cut-down shapes. Three rails with messages of two stripes, and the merge pipeline with three
-rails, did not finish either.
+no error found. A fence inside a message needs messages of two stripes, so only
+stripe_two_stripes and merge_two_stripes reach it. A release while the walk is busy with an
+earlier entry needs two entries, which stripe_two_contexts and merge_two_entries have.
+
+The larger shapes below were run with the same limit and did not finish, so each model is
+run in cut-down shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - shape
+     - states explored in 300 s
+   * - stripe protocol
+     - 2 contexts, 2 stripes
+     - 29.0 million, 1.5 million still queued
+   * - stripe protocol
+     - 3 rails, 2 stripes
+     - 14.4 million, all explored, liveness check not finished
+   * - merge pipeline
+     - 2 entries, 2 stripes
+     - 15.7 million, 0.5 million still queued
+   * - merge pipeline
+     - 3 rails
+     - 12.9 million, still running
 
 Broken variants
 ~~~~~~~~~~~~~~~
@@ -136,7 +173,8 @@ error is found within a few thousand states, in under a second.
      - a release is carried out without a fall of ``status_rail_up``
      - completion of an earlier use merged
    * - ``BUG_WALK_STALE_ROWS``
-     - the walk trusts every issued bit of a row
+     - the fence holds and the walk reissues every issued stripe of a row, also past the
+       count and in a message not yet planned
      - no command for a stripe past the count
    * - ``BUG_STALE_BITMAP``
      - completions of one cycle compare against the bitmap of the cycle before
@@ -150,13 +188,20 @@ error is found within a few thousand states, in under a second.
    * - ``BUG_TIMER_TAKEN_ONLY``
      - the timer counts only commands that the rail has taken
      - a full FIFO drains or its rail can be fenced
+   * - ``BUG_WALK_LIVE_FENCE`` (both models)
+     - the walk reissues the stripes that lie on a rail fenced when it reads them, and no
+       stripe is held
+     - a lost stripe is held ahead of a walk
 
 Counterexamples against the specification
 -----------------------------------------
 
-Two of the variants above are the specification as it now reads, and the first runs found
-them before any variant was written. The models pass with the rules proposed here, and the
-specification should adopt them.
+Each entry gives the trace that a model found against a rule as the specification first
+stated it, and the rule that the models check in its place. The specification now rules out
+the traces of the first two entries (the walk takes only planned entries, and the planner
+clears a row past the stripe count) and states the assumption of the third. Its walk in
+"Fences" still picks stripes by the live fence state, and must take the hold rule of the
+last entry.
 
 Stale stripe table rows
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,11 +252,73 @@ repeat then matches the new use and is merged, past the stripe count. This is th
 documented limit of the 2-bit generation. Both models enforce the assumption, and it must be
 read as covering repeated completions too, not only the first one.
 
+Release before the walk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rail that falls is fenced, its FIFO is emptied, and its engine forgets the commands it
+took. If the rail comes up and is released before the walk reads an entry, that entry's
+stripes on the rail no longer lie on a fenced rail, so the walk of "Fences" passes them and
+their messages never get a record. With that rule (``BUG_WALK_LIVE_FENCE``), the stripe
+protocol at the stripe_two_stripes shape, run on one thread, gives this trace:
+
+#. Context 0 sends a message of one stripe, and the planner starts it.
+#. Rail 1 comes up and is released, and the planner puts stripe 0 on it.
+#. ``status_rail_up[1]`` falls. Rail 1 is fenced, its FIFO is emptied and a walk is pending.
+#. Rail 1 comes up and is released before the walk starts.
+#. No rail has a command for stripe 0, and rail 1 is not fenced, so no walk will reissue it.
+
+The liveness property passes with this rule, because from that state rail 1 can fall again
+and be walked. The merge pipeline gives the same trace for a message of two stripes, whose
+first stripe is flushed by a one-cycle fall while the planner is still in the message. The
+defect also appears when the release comes while the walk is busy with earlier entries (48
+entries of 32 stripes on rail 0, released 34 cycles after the fall, lose all but the first
+two entries), when every rail is fenced and the walk waits for an eligible rail, and when
+the only enabled rail falls inside a message, so that the walk cannot start until the
+planner has finished after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states to the error with ``BUG_WALK_LIVE_FENCE``
+   * - stripe_two_contexts
+     - 246
+   * - stripe_two_stripes
+     - 330
+   * - stripe_three_rails
+     - 442
+   * - merge_two_entries
+     - 190
+   * - merge_two_stripes
+     - 179
+
+Each error is found in under a second with 4 threads, and each run passes with the rule
+below (see `Results`_). The models and the reference model use this rule:
+
+- When a rail is fenced, every stripe it holds is held at the fence: the issued stripes on
+  that rail in every window entry whose message has been planned and, in the message being
+  planned, the stripes planned so far.
+- A walk reads each valid, not-done, planned entry in index order and gives every held
+  stripe whose bit is not set a new rail chosen by weight among the eligible rails.
+- Writing the entry's row back ends the hold of the stripes it reissued. A rail fenced while
+  the walk works on the entry keeps its hold on the stripes that it has there when the row
+  is written back, while a stripe that the walk gives it after its release is live.
+- A release ends no hold. Stripes that the planner gives a rail after its release are live
+  until that rail is fenced again. The release rule is unchanged.
+
+The hold must be taken at the fence. A set of fenced rails kept until the walk starts cannot
+tell a released rail's lost stripes from those that the planner gives it after the release
+while finishing its message, and would send those twice. Keeping a released rail out of the
+planner's choice until the walk starts stalls the engine when it is the only enabled rail.
+The RTL keeps a held bit per window entry and rail, for the message being planned a count
+per rail of the stripes planned before the fence, and in a row that a walk writes back a
+held bit per stripe.
+
 Decisions for the specification
 -------------------------------
 
-The models and the reference model rest on the following readings. Each should be written
-into the interface specification.
+The models and the reference model rest on the following readings. Those that the
+interface specification does not state yet should be written into it.
 
 - After a core reset the round robin starts at rail 0 with a count of zero. The replay
   vectors depend on it.
@@ -223,8 +330,10 @@ into the interface specification.
 - A write to ``RAIL_RELEASE`` is carried out whole or not at all. A one for a rail that is
   not fenced is ignored and is no error.
 - A duplicate completion is merged, so a non-zero status in it sets the error bit.
-- A completion that matches a valid entry but names a stripe at or past the stripe count
-  has no defined outcome. The reference model treats it as an error of the rail.
+- A completion that matches a valid entry but names a stripe at or past the stripe count is
+  counted as a duplicate, and a non-zero status in it sets the entry's error bit
+  ("Completions and records"). The reference model stops with an error on one, since a rail
+  that returns only the stripes it was sent never produces it.
 - The walk builds its commands from the context and generation that it reads with the row.
   If the entry finishes between the read and the write-back, the commands are stale and
   their completions are counted as stale.
@@ -281,6 +390,25 @@ stripe size is 4,096 bytes in each.
    streaming a long message to all rails, then reset and release the rail. Expected: the
    first command that the rail sees after the release belongs to a message planned after
    the release.
+#. Release while the walk is behind. Release all rails with the reset weights and write
+   ``RAIL_ENABLE`` = 0x1. Send 48 messages of 131,072 bytes (32 stripes each, all on rail
+   0) on contexts 1 to 48, and let rail 0 take every command and hold back its completions.
+   Write ``RAIL_ENABLE`` = 0x2, hold ``rail_cmd_ready[1]`` low and drop
+   ``status_rail_up[0]``, so that the walk fills rail 1's FIFO from the first entries and
+   waits. Raise ``status_rail_up[0]``, write ``RAIL_RELEASE`` = 0x1, then let rail 1 take
+   and complete every command. Expected: the release ends without ``reg_error``, rail 1
+   receives each of the 1,536 stripes once, and all 48 records arrive with status 0. With
+   the walk of "Fences" as written, only the stripes queued before the release are
+   reissued, and the other messages never get a record.
+#. Fall inside a message. Release all rails and write ``RAIL_ENABLE`` = 0x1. Hold
+   ``rail_cmd_ready[0]`` low, send context 5 with 131,072 bytes and context 6 with 32,768
+   bytes (8 stripes), and let rail 0 take two commands, so that the planner is inside
+   context 6. Drop ``status_rail_up[0]``, raise it again, write ``RAIL_RELEASE`` = 0x1, and
+   let rail 0 take and complete every command. Expected: the planner sends the rest of
+   context 6 to rail 0, then the walk reissues every stripe of context 5 and the stripes of
+   context 6 planned before the fall, each once. ``RAIL_DUP_COUNT`` of rail 0 stays 0 and
+   both records arrive. Repeat with the fall after context 6 has been planned and taken:
+   the walk waits for rail 0 and then reissues all 40 stripes.
 
 What the models leave out
 -------------------------
@@ -288,7 +416,16 @@ What the models leave out
 - Sizes: two rails (three in one run of the stripe protocol), at most two contexts and
   window entries, at most two stripes per message, and one-deep FIFOs, rail engines and
   completion paths. Two contexts and two stripes together, three rails with two stripes,
-  and four rails are not checked.
+  and four rails are not checked. A fence inside a message is therefore checked only with
+  one context, and a release during a walk over two entries only with messages of one
+  stripe.
+- Both models count the low of ``status_rail_up`` that fences a rail as seen for the
+  release rule, so a rail that falls for a single cycle can be released without falling
+  again.
+- The models hold each stripe on its own and end its hold when the walk queues its new
+  command. The RTL encodes the same rule with held bits per entry and rail, a count for the
+  message being planned and held bits in a written-back row. The models check the rule, not
+  that encoding, which the bench's run ``release`` covers.
 - The merge pipeline has no liveness property, because rumur's reachability check did not
   finish at its size. Its deadlock freedom rests on the invariant about full FIFOs, and the
   stripe protocol carries the liveness property.
@@ -307,5 +444,7 @@ Reference model
 ``model/rendezvous_model.py`` is the engine at transaction level, written from the interface
 specification with the readings above. ``model/make_vectors.py`` writes the replay vectors
 under ``tb/vectors`` (198 descriptors at stripe size 4,096 and weights 3, 1, 2, 1, giving
-3,094 commands) and ``make model-check`` tests the stripe arithmetic against worked
-examples and checks that the committed vectors are current. ``make vectors`` rewrites them.
+3,094 commands). The replay keeps every rail up, so it has no fence and no walk.
+``make model-check`` tests the stripe arithmetic against worked examples, the merge, a walk
+after a timeout, and the walk after a release in the three forms of `Release before the
+walk`_, and checks that the committed vectors are current. ``make vectors`` rewrites them.

@@ -125,6 +125,74 @@ def check_fence_walk():
     expect("one command per rail first", sorted(first), [0, 1, 2, 3])
 
 
+def complete_all(engine, taken):
+    for rail, fields in taken:
+        engine.complete({rail: rm.encode_completion(fields["context"], fields["generation"],
+                                                    fields["stripe"], fields["bytes"])})
+    records = []
+    record = engine.pop_record()
+    while record is not None:
+        records.append(rm.decode_record(record)["context"])
+        record = engine.pop_record()
+    return sorted(records)
+
+
+def stripes_of(taken):
+    return sorted((fields["context"], fields["stripe"]) for _, fields in taken)
+
+
+def check_release_before_walk():
+    # Rail 0 is released while the walk is still behind its stripes.
+    engine = started_engine()
+    engine.reg_write(rm.RAIL_ENABLE, 0x1)
+    for context in (1, 2, 3):
+        engine.offer_descriptor(rm.encode_descriptor(context, 32 * 4096, context))
+        take_all(engine)
+    engine.reg_write(rm.RAIL_ENABLE, 0x2)
+    engine.set_rail_up(0, False)
+    engine.set_rail_up(0, True)
+    expect("walk waits on rail 1", engine.reg_read(rm.ENGINE_STATUS)[0] >> 4 & 1, 1)
+    expect("release of rail 0 during the walk", engine.reg_write(rm.RAIL_RELEASE, 0x1), False)
+    reissued = take_all(engine)
+    expect("walk behind a release reissues every stripe", stripes_of(reissued),
+           [(context, stripe) for context in (1, 2, 3) for stripe in range(32)])
+    expect("records after a release during the walk", complete_all(engine, reissued), [1, 2, 3])
+
+    # The only enabled rail falls, so the walk waits for it and the release comes first.
+    engine = started_engine()
+    engine.reg_write(rm.RAIL_ENABLE, 0x1)
+    engine.offer_descriptor(rm.encode_descriptor(4, 4 * 4096, 4))
+    take_all(engine)
+    engine.set_rail_up(0, False)
+    engine.set_rail_up(0, True)
+    engine.reg_write(rm.RAIL_RELEASE, 0x1)
+    reissued = take_all(engine)
+    expect("walk after the release reissues on rail 0",
+           [(rail, fields["stripe"]) for rail, fields in reissued],
+           [(0, stripe) for stripe in range(4)])
+    expect("record after the release", complete_all(engine, reissued), [4])
+
+    # The only enabled rail falls while the planner is inside message 6, whose stripes 0 to 2
+    # are planned. The rest of message 6 goes to the released rail and must not be reissued.
+    engine = started_engine()
+    engine.reg_write(rm.RAIL_ENABLE, 0x1)
+    engine.offer_descriptor(rm.encode_descriptor(5, 32 * 4096, 5))
+    engine.offer_descriptor(rm.encode_descriptor(6, 8 * 4096, 6))
+    engine.take_command(0)
+    engine.take_command(0)
+    engine.set_rail_up(0, False)
+    engine.set_rail_up(0, True)
+    engine.reg_write(rm.RAIL_RELEASE, 0x1)
+    sent = take_all(engine)
+    expect("planner finishes, then the walk reissues the held stripes",
+           [(fields["context"], fields["stripe"]) for _, fields in sent],
+           [(6, stripe) for stripe in range(3, 8)] + [(5, stripe) for stripe in range(32)]
+           + [(6, stripe) for stripe in range(3)])
+    expect("records after a fall inside a message", complete_all(engine, sent), [5, 6])
+    expect("no duplicate after a fall inside a message", engine.dup_count, [0] * rm.RAILS)
+    expect("walk finished", engine.reg_read(rm.ENGINE_STATUS)[0] >> 4 & 1, 0)
+
+
 def check_vectors(directory):
     with tempfile.TemporaryDirectory() as scratch:
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "make_vectors.py")
@@ -152,6 +220,7 @@ def main():
     check_descriptor_error()
     check_merge()
     check_fence_walk()
+    check_release_before_walk()
     check_vectors(args.vectors)
 
     print("model-check: %d passed, %d failed" % (passes, len(failures)))

@@ -13,6 +13,7 @@ const
   BUG_NO_RAIL_SEEN: false;      -- a progress word continues from the context's last use
   BUG_KEEP_FLUSHED_WRITE: false; -- a FIFO write in the cycle of a fence survives the flush
   BUG_TIMER_TAKEN_ONLY: false;  -- the timer counts only commands that the rail has taken
+  BUG_WALK_LIVE_FENCE: false;   -- the walk picks stripes by the live fence state
 
 type
   RailId: 0..RAILS-1;
@@ -58,6 +59,7 @@ type
 var
   -- ENGINE
   window: array [EntryId] of Entry;
+  held: array [EntryId] of array [StripeId] of boolean;   -- held at a fence for the walk
   row: array [ContextId] of array [StripeId] of Row;   -- stripe table, kept across uses
   stripes: array [ContextId] of StripeCount;           -- context row
   fifo: array [RailId] of Fifo;
@@ -162,6 +164,52 @@ begin
   return c;
 end;
 
+-- Stripes of the message being planned hold a current row only up to the planner.
+function planned(e: EntryId; t: StripeId): boolean;
+begin
+  return t < stripes[window[e].context] & !(planning & plan_entry = e & t >= plan_next);
+end;
+
+-- GHOSTS
+function copy_in(q: Fifo; c: ContextId; t: StripeId): boolean;
+begin
+  return exists i: 0..SLOTS-1 do
+    i < q.count & q.slot[i].current & q.slot[i].context = c & q.slot[i].stripe = t
+  endexists;
+end;
+
+function is_copy(m: Command; c: ContextId; t: StripeId): boolean;
+begin
+  return m.current & m.context = c & m.stripe = t;
+end;
+
+function lost(e: EntryId; t: StripeId): boolean;
+var c: ContextId;
+begin
+  c := window[e].context;
+  return !exists r: RailId do !fenced[r] &
+    (copy_in(fifo[r], c, t) | copy_in(taken[r], c, t) |
+     (output_valid[r] & is_copy(output[r], c, t)) |
+     (completion_valid[r] & is_copy(completion[r], c, t)))
+  endexists;
+end;
+
+function due(e: EntryId; t: StripeId): boolean;
+begin
+  if BUG_WALK_LIVE_FENCE then
+    return fenced[row[window[e].context][t].rail];
+  endif;
+  return held[e][t];
+end;
+
+function ahead_of_walk(e: EntryId; t: StripeId): boolean;
+begin
+  return walk = PENDING | walk_again |
+    ((walk = READ | walk = ISSUE | walk = WRITE) & e > walk_entry) |
+    (walk = READ & e = walk_entry) |
+    (walk = ISSUE & e = walk_entry & walk_todo[t]);
+end;
+
 function credited(e: EntryId): Credit;
 var n: Credit;
 begin
@@ -180,6 +228,7 @@ begin
     undefine window[e].remaining;
     undefine window[e].seen;
     undefine window[e].credit;
+    undefine held[e];
   endfor;
   for c: ContextId do
     for s: StripeId do
@@ -329,6 +378,7 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
           if (BUG_STALE_BITMAP & !merged[target][m.stripe]) |
              (!BUG_STALE_BITMAP & !window[target].bitmap[m.stripe]) then
             window[target].bitmap[m.stripe] := true;
+            held[target][m.stripe] := false;
             window[target].remaining := window[target].remaining - 1;
             outstanding[r] := outstanding[r] > 0 ? outstanding[r] - 1 : 0;
             first := !window[target].seen[r] & !BUG_NO_RAIL_SEEN;
@@ -363,6 +413,7 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
       undefine window[target].remaining;
       undefine window[target].seen;
       undefine window[target].credit;
+      undefine held[target];
     endif;
 
     -- RAIL COMMAND PORTS
@@ -415,7 +466,8 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
         if window[e].valid & t < stripes[window[e].context] &
            row[window[e].context][t].issued then
           walk_rail[t] := row[window[e].context][t].rail;
-          walk_todo[t] := fenced[walk_rail[t]] & !window[e].bitmap[t];
+          walk_todo[t] := (BUG_WALK_LIVE_FENCE ? fenced[walk_rail[t]] : held[e][t]) &
+                          !window[e].bitmap[t];
         else
           walk_todo[t] := false;
         endif;
@@ -435,6 +487,7 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
             endfor;
             walk_rail[s] := choice;
             walk_todo[s] := false;
+            held[e][s] := false;
             m.context := walk_context;
             m.current := true;
             m.stripe := s;
@@ -454,7 +507,7 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
         endfor;
       endif;
       undefine walk_context;
-          undefine walk_todo;
+      undefine walk_todo;
       undefine walk_rail;
       if walk_entry < ENTRIES - 1 then
         walk_entry := walk_entry + 1;
@@ -482,6 +535,26 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
         undefine output[fence_rail];
         output_valid[fence_rail] := false;
       endif;
+
+      -- Hold every stripe the rail carries, those of the message being planned included.
+      -- The entry that the walk has read takes its rails from the walk, because its
+      -- write-back will store them.
+      for f: EntryId do
+        if window[f].valid then
+          for t: StripeId do
+            if (walk = ISSUE | walk = WRITE) & f = walk_entry then
+              if planned(f, t) & row[window[f].context][t].issued &
+                 walk_rail[t] = fence_rail & !window[f].bitmap[t] then
+                held[f][t] := true;
+              endif;
+            elsif planned(f, t) & row[window[f].context][t].issued &
+                  row[window[f].context][t].rail = fence_rail & !window[f].bitmap[t] then
+              held[f][t] := true;
+            endif;
+          endfor;
+        endif;
+      endfor;
+
       if walk = IDLE | walk = PENDING then
         walk := PENDING;
       else
@@ -503,7 +576,10 @@ ruleset event: Event; event_rail: RailId; offer: boolean; host_context: ContextI
       busy[host_context] := true;
       window[target].valid := true;
       window[target].context := host_context;
-      for t: StripeId do window[target].bitmap[t] := false; endfor;
+      for t: StripeId do
+        window[target].bitmap[t] := false;
+        held[target][t] := false;
+      endfor;
       window[target].remaining := STRIPES;
       for r: RailId do
         window[target].seen[r] := false;
@@ -549,3 +625,10 @@ invariant "a full FIFO drains or its rail can be fenced"
   forall r: RailId do
     fenced[r] | fifo[r].count < FIFO_DEPTH | !waiting_at_pins(r) | !stuck[r] | timer_enabled(r)
   endforall;
+
+-- A stripe is lost once no rail that is not fenced has its command or its completion.
+invariant "a lost stripe is held ahead of a walk"
+  forall e: EntryId do forall t: StripeId do
+    !(window[e].valid & planned(e, t) & !window[e].bitmap[t] & lost(e, t)) |
+    (due(e, t) & ahead_of_walk(e, t))
+  endforall endforall;

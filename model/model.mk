@@ -28,7 +28,9 @@ model-broken:
 	$(MODEL_RUN) model/stripe_protocol.m broken_no_rewalk "no stripe stranded on a fenced rail" $(STRIPE_SMALL) BUG_NO_REWALK=true
 	$(MODEL_RUN) model/stripe_protocol.m broken_release "completion of an earlier use merged" $(STRIPE_SMALL) BUG_RELEASE_WITHOUT_RESET=true
 	$(MODEL_RUN) model/stripe_protocol.m broken_stale_rows "no command for a stripe past the count" $(STRIPE_SMALL) BUG_WALK_STALE_ROWS=true
+	$(MODEL_RUN) model/stripe_protocol.m broken_live_fence "a lost stripe is held ahead of a walk" $(STRIPE_SMALL) BUG_WALK_LIVE_FENCE=true
 	$(MODEL_RUN) model/merge_pipeline.m broken_stale_bitmap "record before every stripe completed" $(MERGE_SMALL) BUG_STALE_BITMAP=true
 	$(MODEL_RUN) model/merge_pipeline.m broken_rail_seen "progress word counts this use only" $(MERGE_SMALL) BUG_NO_RAIL_SEEN=true
 	$(MODEL_RUN) model/merge_pipeline.m broken_flush "no command from a fenced rail's flush" $(MERGE_SMALL) BUG_KEEP_FLUSHED_WRITE=true
 	$(MODEL_RUN) model/merge_pipeline.m broken_timer "a full FIFO drains or its rail can be fenced" $(MERGE_SMALL) BUG_TIMER_TAKEN_ONLY=true
+	$(MODEL_RUN) model/merge_pipeline.m broken_merge_live_fence "a lost stripe is held ahead of a walk" $(MERGE_SMALL) BUG_WALK_LIVE_FENCE=true

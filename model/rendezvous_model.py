@@ -131,6 +131,7 @@ class StripeRow:
         self.rail = 0
         self.issued = False
         self.reissued = False
+        self.held = False
 
 
 class WindowEntry:
@@ -189,7 +190,7 @@ class RendezvousEngine:
         self.down_seen = [not up for up in self.rail_up]
         self.outstanding = [0] * RAILS
         self.commands = [deque() for _ in range(RAILS)]
-        self.held = [False] * RAILS
+        self.pin_held = [False] * RAILS
 
         self.generation = [0] * CONTEXTS
         self.busy = [False] * CONTEXTS
@@ -308,7 +309,7 @@ class RendezvousEngine:
             if self.fenced[rail]:
                 self.down_seen[rail] = True
                 self.commands[rail].clear()
-                self.held[rail] = False
+                self.pin_held[rail] = False
             elif was_up:
                 self._fence(rail)
         self._advance()
@@ -334,7 +335,17 @@ class RendezvousEngine:
         queue.clear()
         if head is not None:
             queue.append(head)
-        self.held[rail] = head is not None
+        self.pin_held[rail] = head is not None
+
+        # The rail's stripes are held now, those of the message being planned included,
+        # because the rail can be released before the walk reaches them.
+        for entry in self.window:
+            if entry is None or entry.done:
+                continue
+            for stripe in range(entry.planned):
+                row = entry.rows[stripe]
+                if row.issued and row.rail == rail and not entry.bitmap >> stripe & 1:
+                    row.held = True
 
         if self.walk_active:
             self.walk_again = True
@@ -399,7 +410,7 @@ class RendezvousEngine:
             return None
         command = queue.popleft()
         if self.fenced[rail]:
-            self.held[rail] = False
+            self.pin_held[rail] = False
         else:
             self.outstanding[rail] += 1
         self._advance()
@@ -520,12 +531,13 @@ class RendezvousEngine:
             if entry is not None:
                 while stripe < entry.count:
                     row = entry.rows[stripe]
-                    if row.issued and self.fenced[row.rail] and not entry.bitmap >> stripe & 1:
+                    if row.held and not entry.bitmap >> stripe & 1:
                         rail = self._choose_rail()
                         if rail is None:
                             self.walk_cursor = (index, stripe)
                             return False
                         row.reissued = True
+                        row.held = False
                         self._send(entry, stripe, rail)
                         self.walk_cursor = (index, stripe + 1)
                         return True

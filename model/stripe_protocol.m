@@ -12,6 +12,7 @@ const
   BUG_NO_REWALK: false;               -- a fence during a walk schedules no further walk
   BUG_RELEASE_WITHOUT_RESET: false;   -- release needs no fall of status_rail_up
   BUG_WALK_STALE_ROWS: false;         -- the walk trusts every issued bit of a row
+  BUG_WALK_LIVE_FENCE: false;         -- the walk picks stripes by the live fence state
 
 type
   RailId: scalarset(RAILS);
@@ -55,6 +56,7 @@ var
   generation: array [ContextId] of Generation;
   entry: array [ContextId] of Entry;          -- window entry of the context's use
   row: array [ContextId] of array [StripeId] of Row;
+  held: array [ContextId] of array [StripeId] of boolean;   -- held at a fence for the walk
   intake_full: boolean;
   intake_context: ContextId;
   planning: boolean;
@@ -166,11 +168,44 @@ begin
   endexists endexists;
 end;
 
+-- GHOSTS
+function has_copy(q: Queue; c: ContextId; s: StripeId): boolean;
+begin
+  return exists i: SlotId do
+    i < q.count & !q.slot[i].old & q.slot[i].context = c & q.slot[i].stripe = s
+  endexists;
+end;
+
+function lost(c: ContextId; s: StripeId): boolean;
+begin
+  return !exists r: RailId do !fenced[r] &
+    (has_copy(command[r], c, s) | has_copy(taken[r], c, s) | has_copy(channel[r], c, s))
+  endexists;
+end;
+
+-- Only stripes that the planner has reached in this use hold a current row.
+function assigned(c: ContextId; s: StripeId): boolean;
+begin
+  return entry[c].started & s < entry[c].stripes &
+         !(planning & plan_context = c & s >= plan_next);
+end;
+
 -- FENCE
+-- The fence holds every stripe that the rail carries, including those of the message being
+-- planned, because the rail may be released before the walk reaches them.
 procedure fence(r: RailId);
 begin
   fenced[r] := true;
   down_seen[r] := !up[r];
+
+  for c: ContextId do
+    for s: StripeId do
+      if entry[c].valid & (BUG_WALK_STALE_ROWS | assigned(c, s)) & row[c][s].issued &
+         row[c][s].rail = r & !entry[c].bitmap[s] then
+        held[c][s] := true;
+      endif;
+    endfor;
+  endfor;
 
   -- The command in the output register stays on the pins while the rail is up.
   if up[r] & command[r].count > 0 then
@@ -190,13 +225,6 @@ begin
 end;
 
 -- WALK
--- Only stripes that the planner has reached in this use hold a current row.
-function assigned(c: ContextId; s: StripeId): boolean;
-begin
-  return entry[c].started & s < entry[c].stripes &
-         !(planning & plan_context = c & s >= plan_next);
-end;
-
 function owed(c: ContextId; s: StripeId): boolean;
 begin
   return entry[c].valid & assigned(c, s) & row[c][s].issued & fenced[row[c][s].rail] &
@@ -205,10 +233,17 @@ end;
 
 function needs_reissue(c: ContextId; s: StripeId): boolean;
 begin
-  if BUG_WALK_STALE_ROWS then
-    return entry[c].valid & row[c][s].issued & fenced[row[c][s].rail] & !entry[c].bitmap[s];
+  if BUG_WALK_LIVE_FENCE then
+    return owed(c, s);
   endif;
-  return owed(c, s);
+  return entry[c].valid & (BUG_WALK_STALE_ROWS | assigned(c, s)) & held[c][s] &
+         !entry[c].bitmap[s];
+end;
+
+function ahead_of_walk(c: ContextId; s: StripeId): boolean;
+begin
+  return walk = PENDING | walk_again |
+    (walk = ACTIVE & (c > walk_context | (c = walk_context & s >= walk_stripe)));
 end;
 
 procedure walk_advance();
@@ -241,6 +276,7 @@ begin
     undefine entry[c].stripes;
     undefine entry[c].remaining;
     undefine entry[c].bitmap;
+    undefine held[c];
     record_waiting[c] := false;
   endfor;
   intake_full := false;
@@ -288,7 +324,10 @@ ruleset c: ContextId; n: StripeCount do
     entry[c].valid := true;
     entry[c].stripes := n;
     entry[c].remaining := n;
-    for s: StripeId do entry[c].bitmap[s] := false; endfor;
+    for s: StripeId do
+      entry[c].bitmap[s] := false;
+      held[c][s] := false;
+    endfor;
     entry[c].done := n = 0;
     entry[c].started := false;
     if n > 0 then
@@ -362,6 +401,7 @@ ruleset r: RailId do
   ==>
   begin
     row[walk_context][walk_stripe].rail := r;
+    held[walk_context][walk_stripe] := false;
     push(command[r], message(walk_context, walk_stripe));
     walk_advance();
   endrule;
@@ -403,6 +443,7 @@ ruleset r: RailId do
       assert m.stripe < entry[m.context].stripes "completion past the stripe count merged";
       if !entry[m.context].bitmap[m.stripe] then
         entry[m.context].bitmap[m.stripe] := true;
+        held[m.context][m.stripe] := false;
         entry[m.context].remaining := entry[m.context].remaining - 1;
         if entry[m.context].remaining = 0 then
           entry[m.context].done := true;
@@ -429,6 +470,7 @@ ruleset c: ContextId do
     undefine entry[c].stripes;
     undefine entry[c].remaining;
     undefine entry[c].bitmap;
+    undefine held[c];
   endrule;
 endruleset;
 
@@ -506,8 +548,15 @@ invariant "no command for a stripe past the count"
 -- A stripe owed by a fenced rail must still lie ahead of a pending or running walk.
 invariant "no stripe stranded on a fenced rail"
   forall c: ContextId do forall s: StripeId do
-    !owed(c, s) | walk = PENDING | walk_again |
-    (walk = ACTIVE & (c > walk_context | (c = walk_context & s >= walk_stripe)))
+    !owed(c, s) | ahead_of_walk(c, s)
+  endforall endforall;
+
+-- A stripe is lost once no rail that is not fenced has its command or its completion. A rail
+-- can be released before the walk reaches its stripes, so the fence state cannot tell them.
+invariant "a lost stripe is held ahead of a walk"
+  forall c: ContextId do forall s: StripeId do
+    !(entry[c].valid & assigned(c, s) & !entry[c].bitmap[s] & lost(c, s)) |
+    (needs_reissue(c, s) & ahead_of_walk(c, s))
   endforall endforall;
 
 liveness "every message gets its record"

@@ -213,19 +213,21 @@ module reassignment #(
   // HELD STRIPES
   // A fence marks the rail in every planned entry, and in the message being planned only the
   // stripes planned so far. The rail engine drops every command it held when it goes down, so a
-  // release keeps the marks, and only the walk's write-back of a row clears them.
+  // release keeps the marks. The walk clears an entry's marks when its row holds nothing to
+  // reissue, or when it writes the row back with a held bit per stripe.
   reg  [W-1:0] held [0:3];
   reg  [3:0]   partial_valid;
   reg  [6:0]   partial_entry [0:3];
   reg  [5:0]   partial_count [0:3];
   reg  [3:0]   walk_held;
-  reg  [3:0]   refenced;          // fenced again since the row was read
-  wire         walk_clear;
-  wire [3:0]   held_clear = {4{walk_clear}} & walk_held & ~refenced;
+  wire         write_back;
+  wire         skip_entry;
+  wire [3:0]   held_clear = {4{write_back}} | ({4{skip_entry}} & walk_held);
 
   generate
     for (r = 0; r < 4; r = r + 1) begin : g_held
-      wire [W-1:0] marked  = {W{fence_now[r]}} & ~waiting_mask;
+      // The written-back row carries its own held bits, so its entry takes no mark here.
+      wire [W-1:0] marked  = {W{fence_now[r]}} & ~waiting_mask & ~({W{write_back}} & walk_onehot);
       wire [W-1:0] cleared = {W{held_clear[r]}} & walk_onehot;
 
       always @(posedge clk) begin
@@ -252,13 +254,6 @@ module reassignment #(
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (reading)
-      refenced <= 4'd0;
-    else
-      refenced <= refenced | fence_now;
-  end
-
   // stripes of the walked entry that each rail held at its fence
   reg [31:0] dead [0:3];
   integer    rail;
@@ -282,7 +277,7 @@ module reassignment #(
   always @* begin
     for (i = 0; i < 32; i = i + 1)
       rdata_candidates[i] = table_rdata[128*(i/8) + 12*(i%8) + 2]
-                          & dead[table_rdata[128*(i/8) + 12*(i%8) +: 2]][i]
+                          & (table_rdata[128*(i/8) + 12*(i%8) + 4] | dead[table_rdata[128*(i/8) + 12*(i%8) +: 2]][i])
                           & ~walk_bitmap[i];
   end
 
@@ -319,7 +314,8 @@ module reassignment #(
 
   assign choice_take = fire;
 
-  assign walk_clear = (walk_active & (phase == PHASE_DATA) & ~(|rdata_candidates)) | (fire & last_command);
+  assign write_back = fire & last_command;
+  assign skip_entry = walk_active & (phase == PHASE_DATA) & ~(|rdata_candidates);
 
   reg [127:0] fields_next;
 
@@ -394,6 +390,30 @@ module reassignment #(
     end
   end
 
+  // HELD BITS OF THE ROW
+  // A rail fenced while its entry is walked holds the stripes it has in the row, and a stripe
+  // given to a rail after its release does not. The row goes back with a held bit per stripe.
+  reg [31:0] row_held;
+  reg [31:0] row_held_next;
+
+  always @* begin
+    for (i = 0; i < 32; i = i + 1) begin
+      if (fire & candidate_onehot[i])
+        row_held_next[i] = fence_now[choice_rail];
+      else
+        row_held_next[i] = fields[4*i + 2] & (row_held[i] | fence_now[fields[4*i +: 2]]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (walk_active & (phase == PHASE_DATA)) begin
+      for (i = 0; i < 32; i = i + 1)
+        row_held[i] <= fence_now[table_rdata[128*(i/8) + 12*(i%8) +: 2]];
+    end else if (issuing) begin
+      row_held <= row_held_next;
+    end
+  end
+
   // COMMAND
   always @(posedge clk) begin
     if (rst)
@@ -414,7 +434,7 @@ module reassignment #(
   genvar k;
   generate
     for (k = 0; k < 32; k = k + 1) begin : g_field
-      assign table_data[128*(k/8) + 12*(k%8) +: 12] = {8'd0, fields_next[4*k +: 4]};
+      assign table_data[128*(k/8) + 12*(k%8) +: 12] = {7'd0, row_held_next[k], fields_next[4*k +: 4]};
     end
     for (k = 0; k < 4; k = k + 1) begin : g_segment
       assign table_data[128*k+127:128*k+96] = {1'b0, row_last_bytes, row_exponent};

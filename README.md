@@ -143,7 +143,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 | `make check-floorplan`, `make check-cells`, `make scan-shift`, `make four-state`, `make port-clocks`, `make eco-check` | our own checks; each has a `-selftest` or `--cases` run that must fail on a broken input, `make kit-selftest` does the same for the kit script, and `make trim-selftest` for the routed-database stage's SRAM window check |
 | `make hold-buffers` | the hold buffers of a database (`HOLD_DB`, the final base by default) counted by what they protect, with the clock offsets behind each class |
 | `make views` | the hand-off views of both databases into `build/views/base` and `build/views/eco` |
-| `make model` | the Murphi models (outside CI, about 5 minutes) |
+| `make model` | the Murphi models (outside CI, about 7 minutes) |
 | `make model-check` | the reference model's self-test and the freshness of `tb/vectors/` |
 | `make signoff` | everything above in one piece from a clean checkout: the base to GDS and its sign-off, our own checks, the kit, the ECO and its sign-off and checks, and the views; `SIGNOFF_RECORD=--record` also writes the figures to `runs/signoff.csv` |
 | `make release` | after `make signoff`, the release bars (`signoff run ... --release`) on both databases in runs of their own, their figures compared with `runs/signoff.csv` |
