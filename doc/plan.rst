@@ -198,6 +198,11 @@ other units hardly depend on W. The flow's synthesis and placement at W = 64 gav
 placed cells, so even the smallest accepted depth stays above the planned 50,000. We set
 W = 48, the nearest in range, which removes about 8,900 cells.
 
+The held-stripe marks of the reassignment unit (4 x W flops, the per-rail count of the
+message being planned and the written-back row's held bits) take the synthesized netlist
+from 56,786 to 58,914 cells at W = 48. The outline stays as frozen with the RTL, so the
+floorplan starts at 53.0% utilization instead of 52.1%.
+
 Window occupancy. W is the number of messages in flight. A message of n stripes occupies its
 entry from allocation to record, about n cycles of planning plus the rails' round trip.
 With W = 48, messages of 8 stripes and a round trip of 300 cycles keep

@@ -2084,6 +2084,131 @@ package rendezvous_test_pkg;
       check_counters();
     endtask
 
+    // Rail 0 holds a full window when it goes down, and rails 1 and 2 take no commands, so the walk
+    // stops inside an entry once their FIFOs are full, with stripes of that entry already on rail 1.
+    // Rail 1 then goes down and is released, and the walk goes on to give it more stripes of the same
+    // entry. Those are live, so only the stripes that rail 1 held at its fence may be sent again. Rails 1
+    // and 2 keep their completions until both walks are over, so that a second issue reaches the pins. With
+    // refence_source, rail 0 is left out of RAIL_ENABLE and is released and fenced again while the walk
+    // waits. The stripes of the entry still to be reissued are then held twice over, and they must lose
+    // the mark as the walk gives them to live rails.
+    task release_inside_walked_entry(bit refence_source);
+      string     what = "rail 1 released inside the entry being walked";
+      longint    records = records_delivered;
+      int        contexts[$];
+      int        index_of[int];
+      int        entry = -1;
+      bit [31:0] walked = '0;           // stripes of the entry that the first walk sent to a live rail
+      bit [31:0] after_release = '0;
+      int        before_fence;
+      int        repeated = 0;
+      int        lost = 0;
+      bit [31:0] status;
+      if (refence_source)
+        what = {what, ", rail 0 fenced again"};
+      fresh_start();
+      set_register(RAIL_ENABLE_ADDR, 32'h1);
+      rail_hold[0] = 1;
+      for (int i = 0; i < 48; i++) begin
+        contexts.push_back(send_new(131072));
+        index_of[contexts[i]] = i;
+      end
+      wait_taken(48 * 32, 4000);
+
+      // Walk stopped by full FIFOs
+      set_register(RAIL_ENABLE_ADDR, refence_source ? 32'h6 : 32'h7);
+      rail_ready_pct[1] = 0;
+      rail_ready_pct[2] = 0;
+      rail_hold[2] = 1;
+      keep_logs = 1;
+      for (int r = 0; r < 4; r++)
+        command_log[r].delete();
+      rail_down(0);
+      cycles(150);
+      check_walk_busy("with the FIFOs of rails 1 and 2 full");
+      if (refence_source) begin
+        rail_up[0] = 1;
+        cycles(4);
+        release_rails(4'h1, 1);
+        rail_down(0);
+        cycles(20);
+      end
+
+      // Rail 1 down and released
+      rail_down(1);
+      cycles(28);
+      rail_up[1] = 1;
+      rail_hold[1] = 1;
+      rail_ready_pct[1] = 100;
+      cycles(4);
+      release_rails(4'h2, 1);
+      check_walk_busy("after the release of rail 1");
+      cycles(20);
+      rail_ready_pct[2] = 100;
+
+      // Both walks over
+      for (int reads = 0; reads < 100; reads++) begin
+        read_register(ENGINE_STATUS_ADDR, status);
+        if (!status[4])
+          break;
+      end
+      if (status[4])
+        report_error($sformatf("%s: ENGINE_STATUS walk bit", what), "0 once both walks are over", "1");
+      cycles(100);
+      rail_hold = 4'h0;
+      drain(8000);
+      keep_logs = 0;
+      check_records(records, 48, what);
+
+      // The entry is the one that rail 1 took first after its release. The second walk reissues only
+      // entries up to it, so on each rail the first walk's commands end with the last one of a later entry.
+      // The first walk sends every stripe once, so the stripes it sent to rail 1 before the fence are those
+      // that neither rail took from it.
+      if (command_log[1].size() > 0 && index_of.exists(int'(command_log[1][0][7:0])))
+        entry = index_of[int'(command_log[1][0][7:0])];
+      if (entry >= 0 && entry < 47)
+        for (int r = 1; r <= 2; r++) begin
+          int last = -1;
+          foreach (command_log[r][k])
+            if (index_of.exists(int'(command_log[r][k][7:0])) && index_of[int'(command_log[r][k][7:0])] > entry)
+              last = k;
+          for (int k = 0; k <= last; k++)
+            if (int'(command_log[r][k][7:0]) == contexts[entry]) begin
+              walked[command_log[r][k][14:10]] = 1;
+              if (r == 1)
+                after_release[command_log[r][k][14:10]] = 1;
+            end
+        end
+      before_fence = entry >= 0 ? 32 - $countones(walked) : 0;
+      note($sformatf("%s: entry %0d (context %0d), %0d stripes on rail 1 at its fence, %0d given to it after its release",
+                     what, entry, entry >= 0 ? contexts[entry] : -1, before_fence, $countones(after_release)));
+      if (entry < 0 || entry >= 47 || before_fence == 0 || after_release == 0)
+        report_error($sformatf("%s: stripes of one entry on rail 1", what),
+                     "some held at the fence and some given after the release",
+                     $sformatf("entry %0d, %0d held, %0d after the release", entry, before_fence, $countones(after_release)));
+
+      // Every stripe is taken once on rail 0 and once more after the fences
+      if (entry >= 0)
+        for (int s = 0; s < 32; s++) begin
+          int takes = stripe_takes.exists(contexts[entry] * 32 + s) ? stripe_takes[contexts[entry] * 32 + s] : 0;
+          if (after_release[s] && takes != 2)
+            repeated++;
+          if (!walked[s] && takes != 2)
+            lost++;
+        end
+      if (repeated != 0)
+        report_error($sformatf("%s: stripes given to rail 1 after its release", what),
+                     "each taken twice, on rail 0 and on rail 1",
+                     $sformatf("%0d of %0d taken otherwise", repeated, $countones(after_release)));
+      if (lost != 0)
+        report_error($sformatf("%s: stripes held by rail 1 at its fence", what),
+                     "each taken twice, on rail 0 and in the next walk",
+                     $sformatf("%0d of %0d taken otherwise", lost, before_fence));
+      foreach (contexts[i])
+        check_takes(contexts[i], 0, 31, 2, what);
+      check_counters();
+    endtask
+
     task run_release();
       release_during_walk(0);
       release_all_rails(0);
@@ -2093,6 +2218,8 @@ package rendezvous_test_pkg;
       timeout_fence_sweep();
       release_during_walk(1);
       fence_twice_before_walk(1);
+      release_inside_walked_entry(0);
+      release_inside_walked_entry(1);
     endtask
 
     // RUN: VECTORS
