@@ -340,7 +340,7 @@ the rail is fenced:
   walk reads, for each valid window entry that is not done and whose message has been
   planned, in index order, the stripe table row, and gives every held stripe whose bit is
   not set a new rail chosen by weight among the eligible rails. It writes the row back,
-  which ends the hold of every stripe in it, and queues the commands. One entry costs a
+  which ends the hold of the stripes it reissued, and queues the commands. One entry costs a
   read and a write-back cycle plus one cycle per command, and the walk waits while the
   chosen rail's FIFO is full or no rail is eligible.
 - A rail fenced during a walk is emptied at once and its stripes are marked held in every

@@ -63,7 +63,7 @@ are estimates.
 
 - Done: the interface specification and plan (`doc/`), the review table, integration
   notes, two Murphi models and a transaction-level reference model, the full RTL at
-  W = 48 with all 19 macros (frozen), the self-checking testbench (ten runs), constraints
+  W = 48 with all 19 macros (frozen), the self-checking testbench (eleven runs), constraints
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
@@ -123,8 +123,11 @@ in commit 0ef3545: the stripe planner drives the constant bits of a segment's fi
 outside its staging register, which has no reset. The `rtl` comparison of run signoff-01
 had found the stripe table's write data in the netlist differing from the RTL, because
 synthesis removed those bits as constants while the RTL held them in that register. Later
-RTL changes need a reason from a report, a review or a failing test. Coverage is 100% of
-lines and 99.3% of branches, and is part of CI.
+RTL changes need a reason from a report, a review or a failing test. Commits c708059 and
+454e75e changed the reassignment unit and the stripe planner for two defects that run
+`release` and run `fences` fail on (runs/bench-01.rst): stripes held at a fence were lost when
+the rail was released before the walk reached them, and an idle rail's timer kept a count of
+1. Coverage is 100% of lines and 99.3% of branches, and is part of CI.
 
 ## Using it
 
@@ -136,7 +139,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan, cell and scan shift checks with their failing cases, and the four-state reset check |
-| `make bench` | the ten testbench runs in `signoff` |
+| `make bench` | the eleven testbench runs in `signoff` |
 | `make place`, `make cts`, `make grt`, `make route`, `make trim`, `make eco`, `make final`, `make gds` | the base flow's stages into `build/flow/`, each redone only when its inputs' content changes (`trim` measures the SRAM clock pins and slews on the routed, extracted database and trims them, measuring again after each route; `eco` checks the SRAM window, adds hold buffers where hold is under 2 ps and swaps Vt on setup paths) |
 | `make kit` | the updated kit (ban list, layer RC, extraction rules) derived from the installed platform into `build/kit/` |
 | `make eco-before`, `make kit-eco`, `make eco-timing`, `make eco-gds` | the kit-update ECO on the base's final database into `build/eco/`: timing before any change, the ECO, extracted timing after it, and its GDS |
