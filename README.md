@@ -110,8 +110,9 @@ are estimates.
   that its SRAM trim resized (53 in flow-21), since the fill they share a master with was
   told by master. Fill has been removed by its instance names since commit 71c7e63.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
-  (`u_ram1.wdata[122]`). Segments 1 to 3 of a row carry copies of fields that only
-  segment 0's copy is read from, so no test can observe it.
+  (`u_ram1.wdata[121]`, a bit of the last stripe's byte count, in the CI rehearsal of
+  b9f63d9). Segments 1 to 3 of a row carry copies of fields that only segment 0's copy is
+  read from, so no test can observe it.
 - The locked limits give port budgets only for each mode's own ports.
   `signoff/rendezvous_engine.toml` adds 50% budgets for the scan ports in `func` and the
   functional ports in `shift`, so that every port is constrained in every mode.
