@@ -44,3 +44,4 @@ signoff-21,2026-12-24,release sign-off of the flow-23 base (--release; SIGNOFF P
 signoff-22,2026-12-24,release sign-off of the eco-13 ECO (--release; SIGNOFF PASS; figures within the record),13.6,0.0,2.6,0,0,8907,63555,56.4
 flow-24,2026-12-24,grt (make gds of c708059; stopped after global route; derived outline 36,394 um2 over the die limit led to the frozen outline; setup and hold are global-route estimates),42.3,0.0,9.9,0,,,67468,58
 bench-01,2026-12-25,bench and models (reassignment defects: the new cases fail on the frozen RTL and the walked-entry case on c708059; all pass on 454e75e; mutants 29 of 30),,,,,,,,
+flow-25,2026-12-25,trim (make signoff of b9f63d9 from a fresh clone; route clean; routed trim stopped on DRT-1231 in its first route; u_record_queue.u_fifo_lo 9.5 ps ahead and at most 11.7 ps with any buffer sizes; slack from global-route estimates),40.8,0.0,10.0,0,0,,65842,

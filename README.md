@@ -20,6 +20,15 @@ The previous release is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07,
 `--release` in signoff-13 and signoff-14); one of its SRAMs sits 0.3 ps outside the planned
 clock window.
 
+Main has moved on since release 1.1. The reassignment unit was mended (commits c708059 and
+454e75e): stripes that a rail held at its fence are now reissued even when the rail is released
+before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet laid
+out to sign-off. Its `make signoff` (run flow-25, commit b9f63d9, from a fresh clone) routed
+cleanly and stopped in the routed SRAM clock trim: the router stopped on DRT-1231 at a pin that
+no change touched, and the record FIFO's SRAM lies 9.5 ps ahead, where no buffer size can bring
+it inside the 20 to 30 ps window (`signoff/pending`, runs/flow-25.rst). The figures below are
+release 1.1's, of the RTL before the change.
+
 Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
 measures again after each route it makes) instead of a table of past drift, hold repair after
 that trim, a slew margin for the kit update derived from the global-route estimate's measured
@@ -67,6 +76,12 @@ are estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
+- Open: the held-stripe RTL has no signed-off layout. flow-25 reached a clean route (58,914
+  cells synthesized, 65,842 after global route, the frozen outline at 53.0% at the floorplan,
+  setup +40.8 ps and hold +10.0 ps at FF on global-route estimates) and stopped in the routed
+  trim, so `make signoff` on main ends non-zero there. The next run needs a shorter clock
+  branch for `u_record_queue.u_fifo_lo` from the clock tree and a second route attempt after
+  DRT-1231.
 - Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
   signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
   eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
