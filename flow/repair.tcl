@@ -217,7 +217,39 @@ proc legalize_and_route {changed start_cells reports prefix} {
         }
     }
     puts "$prefix: non-default rules taken off $ruled nets"
-    detailed_route -output_drc $reports/${prefix}_route_drc.rpt -droute_end_iter 64 -verbose 1
+    # The router can stop on a pin of a net that no change touched, which has lost its access
+    # point (DRT-1231, eco-04 and flow-25). That net's wire is removed as well and the route
+    # starts again, up to three times.
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/${prefix}_route_drc.rpt \
+                               -droute_end_iter 64 -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0} {
+            error "$prefix: DRT-1231 without a pin name in the router's messages"
+        }
+        foreach {line pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "$prefix: DRT-1231 names $inst_name, which is not in the block"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            puts "$prefix: route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
     set violations [detailed_route_num_drvs]
     puts "$prefix: router DRC violations: $violations"
     if {$violations != 0} {

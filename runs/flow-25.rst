@@ -85,6 +85,29 @@ error in view) or let the routed stage move a branch to another tap, and the rou
 needs a second attempt after DRT-1231. Both need a new run from the clock tree, about three
 hours to a signed-off ECO.
 
+Second route attempt
+--------------------
+
+``legalize_and_route`` now catches DRT-1231, removes the wire of the named pin's net as well
+and routes again, up to three times (the ECO had done so until commit 7123963). The trim was
+run again on flow-25's ``route.odb`` and ``route.spef`` in a build folder of its own, at 8
+threads, from 02:28:
+
+.. code-block:: text
+
+   trim_round1: nets without wires before the detailed route: 18
+   [ERROR DRT-1231] Pin u_completion_merge.g_entry\[13\].bitmap\[17\]$_DFF_P_/SE does not have access point
+   trim_round1: route attempt 1 stopped at u_completion_merge.g_entry\[13\].bitmap\[17\]$_DFF_P_/SE, net net17863 is routed again
+   [INFO DRT-0199]   Number of violations = 86.
+   [INFO DRT-0199]   Number of violations = 0.
+   trim_round1: router DRC violations: 0
+
+The second attempt reworked the whole die (about 25 minutes) and ended clean. Measured on the
+new extraction (round 2, mean 202.0 ps), 18 of 19 SRAMs lay inside the window, the three
+resized branches within 1 ps of their figures on the old wires. ``u_fifo_lo`` came to 11.7/12.5
+ps ahead, its figure on the old wires, and round 2 found no size that moves it. So the
+remaining cause is the branch alone.
+
 Not run: the routed-database stage, final, GDS, every sign-off call and own check on the new
 layout, the kit update and its ECO, the views. Release 1.1 (flow-23, eco-13) stays the
 signed-off layout, of the RTL before the reassignment change.

@@ -25,8 +25,9 @@ Main has moved on since release 1.1. The reassignment unit was mended (commits c
 before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet laid
 out to sign-off. Its `make signoff` (run flow-25, commit b9f63d9, from a fresh clone) routed
 cleanly and stopped in the routed SRAM clock trim: the router stopped on DRT-1231 at a pin that
-no change touched, and the record FIFO's SRAM lies 9.5 ps ahead, where no buffer size can bring
-it inside the 20 to 30 ps window (`signoff/pending`, runs/flow-25.rst). The figures below are
+no change touched (the trim's route now tries again, which mended it on the same database), and
+the record FIFO's SRAM lies 9.5 ps ahead, where no buffer size can bring it inside the 20 to
+30 ps window (`signoff/pending`, runs/flow-25.rst). The figures below are
 release 1.1's, of the RTL before the change.
 
 Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
@@ -80,8 +81,7 @@ are estimates.
   cells synthesized, 65,842 after global route, the frozen outline at 53.0% at the floorplan,
   setup +40.8 ps and hold +10.0 ps at FF on global-route estimates) and stopped in the routed
   trim, so `make signoff` on main ends non-zero there. The next run needs a shorter clock
-  branch for `u_record_queue.u_fifo_lo` from the clock tree and a second route attempt after
-  DRT-1231.
+  branch for `u_record_queue.u_fifo_lo` from the clock tree.
 - Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
   signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
   eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
