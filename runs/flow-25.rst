@@ -77,6 +77,12 @@ measurement procedures; the probe is not kept in the tree):
    BUFx12f        -13.6     6.1     0.6     5.8    11.7     9.5
    BUFx16f        -15.0     4.6    -0.8     4.3    10.3     8.0
 
+The routed branch net takes the shortest path: from the first buffer at (85.9, 88.3) um, 69.5 um
+west on M4 and 57.2 um south on M5 to the last buffer at (12.7, 30.2) um, with no detour (the
+DEF written from ``route.odb``). So the extra 15.6 ps comes from the layers and their
+resistance, not from length. Which layers the global-route estimate took for this net was not
+read.
+
 At most 11.7 ps ahead, so no size reaches the window's 20 ps: the wire, not the drivers, sets
 this branch, and a halfway repeater gains nothing at this length (as the clock tree stage
 found at global route).
@@ -102,7 +108,7 @@ threads, from 02:28:
    [INFO DRT-0199]   Number of violations = 0.
    trim_round1: router DRC violations: 0
 
-The second attempt reworked the whole die (about 25 minutes) and ended clean. Measured on the
+The second attempt reworked the whole die (about 18 minutes) and ended clean. Measured on the
 new extraction (round 2, mean 202.0 ps), 18 of 19 SRAMs lay inside the window, the three
 resized branches within 1 ps of their figures on the old wires. ``u_fifo_lo`` came to 11.7/12.5
 ps ahead, its figure on the old wires, and round 2 found no size that moves it. So the
