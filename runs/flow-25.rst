@@ -114,6 +114,24 @@ resized branches within 1 ps of their figures on the old wires. ``u_fifo_lo`` ca
 ps ahead, its figure on the old wires, and round 2 found no size that moves it. So the
 remaining cause is the branch alone.
 
+Rounds 2 and 3 ran to the end (the trim ended at 03:52 with exit 0 and wrote its database):
+
+.. code-block:: text
+
+   round 2 (mean 202.0 ps)
+   u_progress_counter_1.u_bank0  22.2/21.4  last buffer BUFx12f to BUFx16f, routed      22.3/21.4 old wires
+   u_record_queue.u_fifo_lo      11.7/12.5  no size moves it
+   round 3 (mean 202.2 ps)
+   u_progress_counter_1.u_bank0  19.8/20.6  first buffer BUFx6f to BUFx12f, routed      20.0/20.9 old wires
+   u_progress_counter_2.u_bank1  27.9/28.7  Vt mix                                      24.9/25.8
+   u_stripe_table.u_ram0         21.2       last buffer BUFx4 to BUFx6f (RVT), routed   24.8 old wires
+   u_record_queue.u_fifo_lo      11.9/12.6  no size moves it
+   round 4: SRAMs still outside after 3 rounds; the routed-database stage stops on them if outside the window
+
+Neither of the later routes raised DRT-1231. The count of nets without wires before each route
+grew (18, 21 and 36 for 6, 2 and 4 changed nets); the cause was not examined. The routed-database
+stage was not run on this database, since ``u_fifo_lo`` is outside the window.
+
 Not run: the routed-database stage, final, GDS, every sign-off call and own check on the new
 layout, the kit update and its ECO, the views. Release 1.1 (flow-23, eco-13) stays the
 signed-off layout, of the RTL before the reassignment change.
