@@ -4,7 +4,7 @@ read_db $::env(ECO_BASE_DB)
 source $kit/setRC.tcl
 source $kit/dont_use.tcl
 set_dont_use $kit_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports

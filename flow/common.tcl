@@ -3,6 +3,17 @@ set build $::env(FLOW_BUILD)
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64}
 file mkdir $build/reports
 
+# ROUTING LAYERS
+# M8 and M9 carry only the supply mesh. The global router gives the clock range to clock nets that
+# reach no register clock pin: the tree's trunk and the SRAM branches, about 370 nets. They take
+# M6 and M7, whose resistance per micron is about 60% of M4's and M5's in the kit's layer figures.
+# On M4 to M7, global route had guided the 135.9 um branch of u_record_queue.u_fifo_lo onto M4 and
+# M5; extracted, it came 15.6 ps later than its global-route estimate, and no size of its buffers
+# brought it back into its window (flow-25). The nets into the flops keep the signal layers.
+proc set_flow_routing_layers {} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+}
+
 # LIBRARIES
 # Known mismatches between the kit's corner views, and the SRAM views read once per corner.
 source $platform/liberty_suppressions.tcl

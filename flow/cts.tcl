@@ -2,7 +2,7 @@ source flow/common.tcl
 read_db $build/place.odb
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 read_sdc constraints/func.sdc
 
 # The flow leaves scan_en free, so that shift paths into SI get hold repair as well.
@@ -26,6 +26,9 @@ puts "macro clock pins taken off the clock net: [llength $macro_clocks]"
 
 # CLOCK TREE
 # Clock wires are estimated on M5, which has far less resistance than the platform's average.
+# The tree's trunk and the SRAM branches route on M6 and M7 (common.tcl), with about 60% of M5's
+# resistance per micron; the estimate stays on M5, on which the tree and the branch model below
+# were tuned, and the global-route stage trims the SRAM branches on their routed layers.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \

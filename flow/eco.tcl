@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_db $build/trim.odb
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,8 +4,7 @@ source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set reports $build/reports
 
-# M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 
 # The port budgets take as reference the register nearest the mean clock arrival when the
 # constraints are read, so the built tree is estimated first. Read on bare pins, they took

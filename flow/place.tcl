@@ -2,7 +2,7 @@ source flow/common.tcl
 read_db $build/pdn.odb
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 
 # CONSTRAINTS
 # A warning while reading the SDC, such as a name that matches nothing, stops the stage.

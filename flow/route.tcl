@@ -4,7 +4,7 @@ source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set reports $build/reports
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 if {![grt::have_routes]} {
     error "the global-route database holds no route guides"
 }

@@ -2,7 +2,7 @@ source flow/common.tcl
 read_db $build/route.odb
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_routing_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
