@@ -306,14 +306,20 @@ foreach bterm [$block getBTerms] {
 puts "pins checked: $ports"
 
 # ROUTING LAYERS
-set settings [read [open flow/place.tcl]]
+set settings [read [open flow/common.tcl]]
 if {![regexp {set_routing_layers -signal M(\d+)-M(\d+)} $settings -> low high]} {
-    fail "flow/place.tcl sets no signal routing layers"
+    fail "flow/common.tcl sets no signal routing layers"
 } elseif {$low < 2 || $high > 7} {
     fail "signals may route on M$low to M$high, outside M2 to M7"
 }
-if {[regexp {set_routing_layers .*-clock M(\d+)-M(\d+)} $settings -> low high] && $high > 7} {
-    fail "clocks may route up to M$high, above M7"
+if {[regexp {set_routing_layers .*-clock M(\d+)-M(\d+)} $settings -> low high] && ($low < 2 || $high > 7)} {
+    fail "clocks may route on M$low to M$high, outside M2 to M7"
+}
+foreach script [concat [glob flow/*.tcl] [glob eco/*.tcl]] {
+    if {$script eq "flow/common.tcl"} continue
+    if {[regexp {(^|\n)\s*set_routing_layers} [read [open $script]]]} {
+        fail "$script sets routing layers of its own"
+    }
 }
 foreach net [$block getNets] {
     set type [$net getSigType]
