@@ -295,7 +295,8 @@ Power and clock
 
 - VDD and VSS: M1 and M2 followpins, M5 and M6 straps over the core and over the macros
   (whose supply pins are on M4), M8 and M9 straps across the block with the block's supply
-  pins on M9. Signals and clocks route on M2 to M7.
+  pins on M9. Signals route on M2 to M7, and the clock nets between buffers (the tree's
+  trunk and the SRAM branches) on M6 and M7.
 - Each net has an M5 and an M6 strap every 5.4 um over the cells, an M8 strap (1.6 um) every
   5.4 um and an M9 strap (1.6 um) every 20 um. Over each macro the M5 straps come every
   1.08 um, so that a 6 um command FIFO gets several vias on each of its M4 supply bars.
@@ -316,7 +317,10 @@ Power and clock
   fits (the record FIFO in the die's south-west corner hangs on a trunk net 132 um away,
   because the tree's lower levels there arrive too late), the third buffer is the finer step of delay,
   and the first buffer's drive (BUFx4 to BUFx16f) takes up the rest, since the tree's
-  levels lie 18 to 28 ps apart. The branch nets are clock nets, routed on the clock layers.
+  levels lie 18 to 28 ps apart. The branch nets are clock nets and route on M6 and M7, whose
+  resistance per micron is about 60% of M4's and M5's. Routed on M4 and M5, the record
+  FIFO's branch extracted 15.6 ps later than its global-route estimate, more than any size
+  of its two buffers recovers (flow-25).
   Global route moves the branches and the register tree later than the placement estimate
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global

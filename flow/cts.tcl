@@ -25,15 +25,16 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the clock net: [llength $macro_clocks]"
 
 # CLOCK TREE
-# Clock wires are estimated on M5, which has far less resistance than the platform's average.
-# The tree's trunk and the SRAM branches route on M6 and M7 (common.tcl), with about 60% of M5's
-# resistance per micron; the estimate stays on M5, on which the tree and the branch model below
-# were tuned, and the global-route stage trims the SRAM branches on their routed layers.
+# The tree is built on M5 wire estimates, as before. The trunk and the SRAM branches route on M6
+# and M7 (common.tcl), so the SRAM taps below and the repair are estimated on M6. On flow-26's
+# global-route database, M6 estimates put every SRAM 0 to 3.6 ps less far ahead of the mean than
+# the global-route figure, M5 estimates from 9.5 ps less to 4.3 ps further ahead.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # MACRO TAPS
@@ -111,11 +112,11 @@ proc nearest_pin {net box} {
     return $best
 }
 
-# Branch delay model at FF: 15 ps a buffer and the Elmore delay of the M5 wire between the first
-# two buffers (0.0017 ps/um2 of length squared), plus a correction measured on each branch.
+# Branch delay model at FF: 15 ps a buffer and the Elmore delay of the M6 wire between the first
+# two buffers (0.0011 ps/um2 of length squared), plus a correction measured on each branch.
 proc branch_delay {distance stages} {
     set length [expr {$distance / 1000.0}]
-    return [expr {15.0 * $stages + 0.0017 * $length * $length}]
+    return [expr {15.0 * $stages + 0.0011 * $length * $length}]
 }
 
 # A choice is a tap and a number of buffers. The search widens only where no nearby choice comes
