@@ -249,6 +249,36 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
 check_placement -verbose
+
+# CLOCK LAYERS
+# After the incremental passes above, two SRAM branch nets of flow-27's probe lay on M4 and M5,
+# where a full route of the same clock tree puts them on M6 and M7. The stage therefore ends
+# with a full route of the finished netlist, and lists any SRAM branch net between buffers that
+# still has more than 10 um of guides below M6.
+global_route -congestion_report_file $reports/congestion_full.rpt -congestion_iterations 50
+set low_branches 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![string match *_macro_clock* [$net getName]]} continue
+    set to_buffers 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set to_buffers 0
+        }
+    }
+    if {!$to_buffers} continue
+    set low 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getName] in {M2 M3 M4 M5}} {
+            set low [expr {$low + max([$box dx], [$box dy]) / 1000.0}]
+        }
+    }
+    if {$low > 10.0} {
+        puts [format "SRAM branch net %s: %.1f um of guides below M6" [$net getName] $low]
+        incr low_branches
+    }
+}
+puts "SRAM branch nets with guides below M6: $low_branches"
 estimate_parasitics -global_routing
 
 utl::teeFileBegin $reports/grt_summary.txt
