@@ -320,7 +320,10 @@ Power and clock
   levels lie 18 to 28 ps apart. The branch nets are clock nets and route on M6 and M7, whose
   resistance per micron is about 60% of M4's and M5's. Routed on M4 and M5, the record
   FIFO's branch extracted 15.6 ps later than its global-route estimate, more than any size
-  of its two buffers recovers (flow-25).
+  of its two buffers recovers (flow-25). The clock-tree stage builds the tree on M5
+  estimates but picks the SRAM taps on M6 estimates, which lie within 3.6 ps of the
+  global-route offsets (flow-26), and the global-route stage ends with a full route, since
+  its incremental passes had left two branch nets on M4 and M5 (flow-27).
   Global route moves the branches and the register tree later than the placement estimate
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global

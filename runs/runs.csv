@@ -45,3 +45,5 @@ signoff-22,2026-12-24,release sign-off of the eco-13 ECO (--release; SIGNOFF PAS
 flow-24,2026-12-24,grt (make gds of c708059; stopped after global route; derived outline 36,394 um2 over the die limit led to the frozen outline; setup and hold are global-route estimates),42.3,0.0,9.9,0,,,67468,58
 bench-01,2026-12-25,bench and models (reassignment defects: the new cases fail on the frozen RTL and the walked-entry case on c708059; all pass on 454e75e; mutants 29 of 30),,,,,,,,
 flow-25,2026-12-25,trim (make signoff of b9f63d9 from a fresh clone; route clean; routed trim stopped on DRT-1231 in its first route; u_record_queue.u_fifo_lo 9.5 ps ahead and at most 11.7 ps with any buffer sizes; slack from global-route estimates),40.8,0.0,10.0,0,0,,65842,
+flow-26,2026-12-25,trim (make signoff of da6c4d3 from a fresh clone; clock trunk and SRAM branches on M6 and M7; route clean; stopped by hand in the routed trim: u_progress_counter_1.u_bank0 18.1 ps ahead with no size or Vt inside; slack from global-route estimates),41.2,0.0,10.0,0,0,,,
+flow-27,2026-12-25,eco (make signoff of 19c7806 reusing synthesis to clock tree of the clean f918f31 run; route clean; routed trim left u_stripe_table.u_ram1 19.9 ps ahead and the routed-database stage stopped on the window; slack from global-route estimates after the closing full route),28.2,0.0,6.2,0,0,,,

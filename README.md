@@ -23,12 +23,15 @@ clock window.
 Main has moved on since release 1.1. The reassignment unit was mended (commits c708059 and
 454e75e): stripes that a rail held at its fence are now reissued even when the rail is released
 before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet laid
-out to sign-off. Its `make signoff` (run flow-25, commit b9f63d9, from a fresh clone) routed
-cleanly and stopped in the routed SRAM clock trim: the router stopped on DRT-1231 at a pin that
-no change touched (the trim's route now tries again, which mended it on the same database), and
-the record FIFO's SRAM lies 9.5 ps ahead, where no buffer size can bring it inside the 20 to
-30 ps window (`signoff/pending`, runs/flow-25.rst). The figures below are
-release 1.1's, of the RTL before the change.
+out to sign-off. Three runs of its `make signoff` stopped at the routed SRAM clock trim or at the window check
+after it. In flow-25
+the record FIFO's long clock branch routed on M4 and M5 and came 15.6 ps later than its
+global-route figure, so the clock trunk and the SRAM branches now route on M6 and M7 (flow-26).
+In flow-27 every stage up to the routed trim passed and 18 of 19 SRAMs lie inside the 20 to
+30 ps window, but `u_stripe_table.u_ram1` sits at 19.9 ps, where no buffer size reaches
+(`signoff/pending`, runs/flow-27.rst). flow-27 also reused the stages before global route from
+the clean run of the commit before it, so it would not count as a release run even if it had
+passed. The figures below are release 1.1's, of the RTL before the change.
 
 Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
 measures again after each route it makes) instead of a table of past drift, hold repair after
@@ -77,11 +80,16 @@ are estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
-- Open: the held-stripe RTL has no signed-off layout. flow-25 reached a clean route (58,914
-  cells synthesized, 65,842 after global route, the frozen outline at 53.0% at the floorplan,
-  setup +40.8 ps and hold +10.0 ps at FF on global-route estimates) and stopped in the routed
-  trim, so `make signoff` on main ends non-zero there. The next run needs a shorter clock
-  branch for `u_record_queue.u_fifo_lo` from the clock tree.
+- Open: the held-stripe RTL has no signed-off layout. flow-27 reached a clean route (58,914
+  cells synthesized, the frozen outline at 53.0% at the floorplan, setup +28.2 ps and hold
+  +6.2 ps at FF on global-route estimates after the stage's closing full route) and stopped
+  after the routed trim, so `make signoff` on main ends non-zero there. The next run needs the
+  clock-tree stage to move a branch that stays short of its aim after sizing to another tap.
+- Weakness: one SRAM branch net (`u_progress_counter_1.u_bank0`) keeps 62.7 um of global-route
+  guides on M4 and M5, even after the global-route stage's closing full route, although the
+  clock range is M6 to M7, and the router's incremental passes had left a second one there
+  (flow-27). The cause was not found. The stage lists such nets. That SRAM still lies inside
+  its window.
 - Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
   signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
   eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
