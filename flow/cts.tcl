@@ -259,30 +259,63 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # each size in turn under a fresh estimate, and then keeps the one nearest the target.
 set buffer_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set size_arrivals {}
-foreach size $buffer_sizes {
-    dict for {inst pins} $sram_clocks {
-        [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $size]
-    }
-    estimate_parasitics -placement
-    dict for {inst pins} $sram_clocks {
-        dict set size_arrivals $inst $size [sram_arrival $pins]
-    }
-}
-dict for {inst pins} $sram_clocks {
-    set best ""
-    set best_error 1e12
-    dict for {size arrival} [dict get $size_arrivals $inst] {
-        set error [expr {abs($arrival - $target)}]
-        if {$error < $best_error} {
-            set best $size
-            set best_error $error
+proc size_first_buffers {insts} {
+    set block [ord::get_db_block]
+    set size_arrivals {}
+    foreach size $::buffer_sizes {
+        foreach inst $insts {
+            [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -placement
+        foreach inst $insts {
+            dict set size_arrivals $inst $size [sram_arrival [dict get $::sram_clocks $inst]]
         }
     }
-    [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $best]
+    foreach inst $insts {
+        set best ""
+        set best_error 1e12
+        dict for {size arrival} [dict get $size_arrivals $inst] {
+            set error [expr {abs($arrival - $::target)}]
+            if {$error < $best_error} {
+                set best $size
+                set best_error $error
+            }
+        }
+        [$block findInst [$inst getName]_clock_buffer] swapMaster [[ord::get_db] findMaster $best]
+    }
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
+size_first_buffers [dict keys $sram_clocks]
 report_wns
+
+# A branch still more than 3 ps from the aim after sizing takes the choice that the model, with
+# the correction measured on it, puts nearest the aim, and its first buffer is sized again. In
+# flow-27 two branches went on 7.5 and 5.8 ps short, and one of them ended 0.1 ps outside the
+# window after the routed trim.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set moved {}
+    dict for {inst pins} $sram_clocks {
+        set arrival [sram_arrival $pins]
+        set error [expr {abs($arrival - $target)}]
+        if {$error <= 3.0} continue
+        lassign [dict get $sram_taps $inst] tap stages
+        set distance [lindex [nearest_pin [lindex $tap 0] [[lindex $pins 0] getBBox]] 0]
+        set correction [expr {$arrival - [tap_arrival $tap] - [branch_delay $distance $stages]}]
+        lassign [pick_tap $taps [[lindex $pins 0] getBBox] $correction] choice new_error
+        if {$choice eq [dict get $sram_taps $inst] || $new_error >= $error} continue
+        lassign $choice new_tap new_stages
+        remove_branch $inst
+        build_branch $inst $pins $new_tap $new_stages $buffer_master
+        puts [format "after sizing, pass %d: %s moved from %s (%d buffers) to %s (%d buffers), %.1f ps from the aim before, %.1f ps expected" \
+            $pass [$inst getName] [[lindex $tap 2] getName] $stages [[lindex $new_tap 2] getName] \
+            $new_stages [expr {$arrival - $target}] $new_error]
+        dict set sram_taps $inst $choice
+        lappend moved $inst
+    }
+    if {[llength $moved] == 0} break
+    size_first_buffers $moved
+    report_wns
+}
 
 # Arrival at the SRAM clock pins against the mean and the nearest flops
 set report [open $build/reports/cts_sram_clocks.txt w]

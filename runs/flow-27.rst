@@ -106,3 +106,37 @@ The global-route stage's SRAM figures are taken before its closing full route, s
 own shift is not separated from the full route's here: against them, the routed SRAMs lie -1.6
 to +6.4 ps away, and ``u_progress_counter_3.u_bank0``, moved to M6 and M7 by the full route,
 +11.9 ps. The record FIFO, which had stopped flow-25, lies inside the window.
+
+The rest of the flow, probed
+----------------------------
+
+To see what lies behind the window check, the routed-database stage was run once more on this
+run's trimmed database, in a build folder of its own, with its window check turned into a
+message (the probe's copy of ``flow/eco.tcl`` is not kept). Extracted, at SS and FF:
+
+.. code-block:: text
+
+                       before the stage    after it (30 Vt swaps, 4 hold buffers)
+   setup at SS         -12.56 ps           +21.17 ps
+   hold at SS / FF     +9.43 / +0.72 ps    +11.34 / +2.09 ps
+   pins over 278 ps    0
+
+These figures are close to release 1.1's base (+23.4 ps setup, +2.3 ps hold at FF). Final,
+GDS, sign-off, own checks, the kit update and its ECO were not run on this database.
+
+A branch that stays short after sizing
+--------------------------------------
+
+``flow/cts.tcl`` now gives a branch that is still more than 3 ps from the aim after the first
+buffer's sizing up to two more moves, to the choice the model puts nearest the aim with the
+correction measured on that branch, and sizes its first buffer again. A probe of the clock-tree
+and global-route stages of that change on this run's placement (6 threads, a build folder of its
+own, after the run) moved four branches and brought ``u_progress_counter_3.u_bank0`` to 1.5 ps
+and ``u_progress_counter_2.u_bank0`` to 1.1 ps from the aim at global route (flow-27: 10.5 and
+1.8 ps), with setup +40.2 ps and hold +7.2 ps at FF on the estimates after the closing full
+route. ``u_stripe_table.u_ram1`` did not move, because no other choice comes nearer under the
+model with its correction, and stays 5.6 ps behind its aim at global route
+(``u_progress_counter_2.u_bank1`` 3.8 ps). One branch net, ``u_command_queue_3.u_fifo``, kept
+51.3 um of guides below M6. So the change is not enough: a branch like ``u_ram1`` needs its
+candidate taps tried on the estimate, not ranked by a model whose correction belongs to
+another tap. The probe was not routed.

@@ -84,7 +84,8 @@ are estimates.
   cells synthesized, the frozen outline at 53.0% at the floorplan, setup +28.2 ps and hold
   +6.2 ps at FF on global-route estimates after the stage's closing full route) and stopped
   after the routed trim, so `make signoff` on main ends non-zero there. The next run needs the
-  clock-tree stage to move a branch that stays short of its aim after sizing to another tap.
+  clock-tree stage to try other taps for a branch that stays short of its aim after sizing
+  (`u_stripe_table.u_ram1`), measured on the estimate rather than ranked by the model.
 - Weakness: one SRAM branch net (`u_progress_counter_1.u_bank0`) keeps 62.7 um of global-route
   guides on M4 and M5, even after the global-route stage's closing full route, although the
   clock range is M6 to M7, and the router's incremental passes had left a second one there
