@@ -58,8 +58,9 @@ M4 and M5 (39.9 and 20.5 um), its second buffer in the east strip at (135.6, 150
    SRAM branch net u_progress_counter_1.u_bank0.u_macro_clock: 62.7 um of guides below M6
    SRAM branch nets with guides below M6: 1
 
-The full route also moved the timing estimate, since every net was routed again after the
-repairs:
+The setup estimate fell after the full route in this run (the probe below, with a few other
+branches, kept +40.2 ps after the same full route, so the full route alone does not account
+for it):
 
 .. code-block:: text
 
