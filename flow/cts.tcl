@@ -288,34 +288,83 @@ proc size_first_buffers {insts} {
 size_first_buffers [dict keys $sram_clocks]
 report_wns
 
-# A branch still more than 3 ps from the aim after sizing takes the choice that the model, with
-# the correction measured on it, puts nearest the aim, and its first buffer is sized again. In
-# flow-27 two branches went on 7.5 and 5.8 ps short, and one of them ended 0.1 ps outside the
-# window after the routed trim.
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set moved {}
-    dict for {inst pins} $sram_clocks {
-        set arrival [sram_arrival $pins]
-        set error [expr {abs($arrival - $target)}]
-        if {$error <= 3.0} continue
-        lassign [dict get $sram_taps $inst] tap stages
-        set distance [lindex [nearest_pin [lindex $tap 0] [[lindex $pins 0] getBBox]] 0]
-        set correction [expr {$arrival - [tap_arrival $tap] - [branch_delay $distance $stages]}]
-        lassign [pick_tap $taps [[lindex $pins 0] getBBox] $correction] choice new_error
-        if {$choice eq [dict get $sram_taps $inst] || $new_error >= $error} continue
-        lassign $choice new_tap new_stages
-        remove_branch $inst
-        build_branch $inst $pins $new_tap $new_stages $buffer_master
-        puts [format "after sizing, pass %d: %s moved from %s (%d buffers) to %s (%d buffers), %.1f ps from the aim before, %.1f ps expected" \
-            $pass [$inst getName] [[lindex $tap 2] getName] $stages [[lindex $new_tap 2] getName] \
-            $new_stages [expr {$arrival - $target}] $new_error]
-        dict set sram_taps $inst $choice
-        lappend moved $inst
+# A branch still more than 3 ps from the aim after sizing tries the six choices that the model
+# ranks nearest the aim, each built and sized on the estimate, and keeps the nearest measured one.
+# The correction measured on one tap does not carry to another: in flow-27 and its probe,
+# u_stripe_table.u_ram1 stayed 5.6 to 8.3 ps short on a level-3 tap, while its neighbour
+# u_stripe_table.u_ram3 sat on the aim from a level-2 tap with three buffers. The short branches
+# try their choices side by side, one round a choice, because one sizing takes eight estimates.
+proc ranked_choices {inst pins count} {
+    set box [[lindex $pins 0] getBBox]
+    set current [dict get $::sram_taps $inst]
+    set ranked {}
+    foreach tap $::taps {
+        lassign $tap net time driver
+        set distance [lindex [nearest_pin $net $box] 0]
+        if {$distance > 160000} continue
+        foreach stages {2 3} {
+            set choice [list $tap $stages]
+            if {$choice eq $current} continue
+            set arrival [expr {$time + [branch_delay $distance $stages]}]
+            lappend ranked [list [expr {abs($arrival - $::target)}] $choice]
+        }
     }
-    if {[llength $moved] == 0} break
-    size_first_buffers $moved
-    report_wns
+    set choices {}
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+        lappend choices [lindex $entry 1]
+    }
+    return $choices
 }
+
+proc branch_size {inst} {
+    [[ord::get_db_block] findInst [$inst getName]_clock_buffer] getMaster
+}
+
+set short {}
+set trials {}
+set kept {}
+dict for {inst pins} $sram_clocks {
+    set error [expr {abs([sram_arrival $pins] - $target)}]
+    if {$error <= 3.0} continue
+    lappend short $inst
+    dict set trials $inst [ranked_choices $inst $pins 6]
+    dict set kept $inst [list [dict get $sram_taps $inst] [branch_size $inst] $error $error]
+}
+for {set round 0} {$round < 6} {incr round} {
+    set insts {}
+    foreach inst $short {
+        set choice [lindex [dict get $trials $inst] $round]
+        if {$choice eq ""} continue
+        lassign $choice tap stages
+        remove_branch $inst
+        build_branch $inst [dict get $sram_clocks $inst] $tap $stages $buffer_master
+        lappend insts $inst
+    }
+    if {[llength $insts] == 0} break
+    size_first_buffers $insts
+    foreach inst $insts {
+        lassign [lindex [dict get $trials $inst] $round] tap stages
+        set error [expr {abs([sram_arrival [dict get $sram_clocks $inst]] - $target)}]
+        puts [format "after sizing, %s tried on %s (%d buffers, %s): %.1f ps from the aim" \
+            [$inst getName] [[lindex $tap 2] getName] $stages [[branch_size $inst] getName] $error]
+        lassign [dict get $kept $inst] best best_size best_error before
+        if {$error < $best_error} {
+            dict set kept $inst [list [list $tap $stages] [branch_size $inst] $error $before]
+        }
+    }
+}
+foreach inst $short {
+    lassign [dict get $kept $inst] best best_size best_error before
+    lassign $best tap stages
+    remove_branch $inst
+    build_branch $inst [dict get $sram_clocks $inst] $tap $stages $buffer_master
+    [[ord::get_db_block] findInst [$inst getName]_clock_buffer] swapMaster $best_size
+    dict set sram_taps $inst $best
+    puts [format "after sizing, %s kept on %s (%d buffers, %s), %.1f ps from the aim before, %.1f ps in its trial" \
+        [$inst getName] [[lindex $tap 2] getName] $stages [$best_size getName] $before $best_error]
+}
+estimate_parasitics -placement
+report_wns
 
 # Arrival at the SRAM clock pins against the mean and the nearest flops
 set report [open $build/reports/cts_sram_clocks.txt w]
