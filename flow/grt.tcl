@@ -253,19 +253,29 @@ check_placement -verbose
 # CLOCK LAYERS
 # After the incremental passes above, two SRAM branch nets of flow-27's probe lay on M4 and M5,
 # where a full route of the same clock tree puts them on M6 and M7. The stage therefore ends
-# with a full route of the finished netlist, and lists any SRAM branch net between buffers that
-# still has more than 10 um of guides below M6.
-global_route -congestion_report_file $reports/congestion_full.rpt -congestion_iterations 50
-set low_branches 0
-foreach net [[ord::get_db_block] getNets] {
-    if {![string match *_macro_clock* [$net getName]]} continue
-    set to_buffers 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set to_buffers 0
+# with a full route of the finished netlist. That route's extra iterations, which clear overflow,
+# reroute nets in 3D on every layer whatever their range, and left up to three branch nets with
+# 50 to 112 um on M2 to M5 (flow-27 and the probe after it). A first route without them gives
+# every branch its layer-assigned guides, on M6 and M7 but for the pin stacks, and a branch that
+# the full route leaves with more than 10 um below M6 takes those guides instead.
+proc branch_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match *_macro_clock* [$net getName]]} continue
+        set to_buffers 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set to_buffers 0
+            }
+        }
+        if {$to_buffers} {
+            lappend nets $net
         }
     }
-    if {!$to_buffers} continue
+    return $nets
+}
+
+proc guides_below_m6 {net} {
     set low 0
     foreach guide [$net getGuides] {
         set box [$guide getBox]
@@ -273,8 +283,37 @@ foreach net [[ord::get_db_block] getNets] {
             set low [expr {$low + max([$box dx], [$box dy]) / 1000.0}]
         }
     }
-    if {$low > 10.0} {
-        puts [format "SRAM branch net %s: %.1f um of guides below M6" [$net getName] $low]
+    return $low
+}
+
+global_route -congestion_iterations 0 -allow_congestion
+set layer_assigned {}
+foreach net [branch_nets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set layer_assigned [$net getName] $guides
+}
+
+global_route -congestion_report_file $reports/congestion_full.rpt -congestion_iterations 50
+set low_branches 0
+foreach net [branch_nets] {
+    set low [guides_below_m6 $net]
+    if {$low <= 10.0} continue
+    $net clearGuides
+    foreach guide [dict get $layer_assigned [$net getName]] {
+        lassign $guide layer via_layer x_min y_min x_max y_max congested to_term jumper
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+        $new setIsConnectedToTerm $to_term
+        $new setIsJumper $jumper
+    }
+    set left [guides_below_m6 $net]
+    puts [format "SRAM branch net %s: %.1f um of guides below M6 after the full route, %.1f um with the first route's guides" \
+        [$net getName] $low $left]
+    if {$left > 10.0} {
         incr low_branches
     }
 }
