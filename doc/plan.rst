@@ -323,12 +323,14 @@ Power and clock
   of its two buffers recovers (flow-25). The clock-tree stage builds the tree on M5
   estimates but picks the SRAM taps on M6 estimates, which lie within 3.6 ps of the
   global-route offsets (flow-26), and the global-route stage ends with a full route, since
-  its incremental passes had left two branch nets on M4 and M5 (flow-27). A branch that is
-  still more than 3 ps from the aim after its first buffer is sized tries the six choices of
-  tap and buffer count that the model ranks nearest, each built and sized on the estimate,
-  and keeps the nearest measured one, because the model's error differs from tap to tap
-  (in flow-27 a stripe table SRAM stayed 7.5 ps short on a level-3 tap and came 0.6 ps from
-  the aim on a level-2 tap with three buffers).
+  its incremental passes had left two branch nets on M4 and M5 (flow-27). The router's extra
+  iterations, which clear overflow, reroute nets in 3D on every layer whatever their range, so a
+  branch that the full route still leaves below M6 takes the guides of a first route made
+  without them. A branch that is still more than 3 ps from the aim after its first buffer
+  is sized tries the six choices of tap and buffer count that the model ranks nearest, each
+  built and sized on the estimate, and keeps the nearest measured one, because the model's
+  error differs from tap to tap (in flow-27 a stripe table SRAM stayed 7.5 ps short on a
+  level-3 tap and came 0.6 ps from the aim on a level-2 tap with three buffers).
   Global route moves the branches and the register tree later than the placement estimate
   by about the same amount, so the tree aims at the middle of the window on the estimate.
   That estimate still leaves the pins about 9 ps either side of their offset at global
