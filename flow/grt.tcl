@@ -257,7 +257,9 @@ check_placement -verbose
 # reroute nets in 3D on every layer whatever their range, and left up to three branch nets with
 # 50 to 112 um on M2 to M5 (flow-27 and the probe after it). A first route without them gives
 # every branch its layer-assigned guides, on M6 and M7 but for the pin stacks, and a branch that
-# the full route leaves with more than 10 um below M6 takes those guides instead.
+# the full route leaves with more than 10 um below M6 takes those guides instead. The first route
+# is given a report file, because with congestion left it otherwise writes one under a name of
+# unprintable characters in the working folder.
 proc branch_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -286,7 +288,7 @@ proc guides_below_m6 {net} {
     return $low
 }
 
-global_route -congestion_iterations 0 -allow_congestion
+global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $reports/congestion_layer_assigned.rpt
 set layer_assigned {}
 foreach net [branch_nets] {
     set guides {}

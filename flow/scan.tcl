@@ -43,13 +43,46 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock $inst
 }
 
-# A synchronizer's first stage takes its D from a port or from a register of the other clock.
+# A synchronizer's first stage takes its D from a port, directly or through buffers, or from a
+# register of the other clock, directly or through logic. The register port's core reset
+# synchronizer takes the core reset through an AOI21 and an inverter, and flow-28's chain 7 ended
+# on its first stage, which the sign-off's crossing check fails.
+proc cone_flops {net} {
+    set flops {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend flops $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
 proc first_stage {inst} {
-    lassign [source_of [[$inst findITerm D] getNet]] kind driver
-    if {$kind eq "port"} {
+    set net [[$inst findITerm D] getNet]
+    if {[lindex [source_of $net] 0] eq "port"} {
         return 1
     }
-    return [expr {$kind eq "flop" && [dict get $::clock_of $driver] ne [dict get $::clock_of $inst]}]
+    foreach driver [cone_flops $net] {
+        if {[dict get $::clock_of $driver] ne [dict get $::clock_of $inst]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # CHAIN ORDER
