@@ -388,8 +388,10 @@ Cells and the kit update
   36% margin, and capacitance with 15%. The routed database's trim stage swaps the driver
   of a net still over 278 ps to its SLVT twin and lists the rest. A flop keeps its Vt and
   its next drive is a site wider, and a net whose slew is its wire's own RC (net11939 in
-  flow-20: 306.8 ps, 305.2 ps with an SLVT driver) is not mended by its driver, so those are
-  left to the ECO's load splitting.
+  flow-20: 306.8 ps, 305.2 ps with an SLVT driver) is not mended by its driver, so the
+  routed-database stage splits such a net as the ECO does (below), with its hold buffers.
+  The global-route stage's closing full route comes after its slew repair, and in flow-28 it
+  left four nets of merge window flops at up to 284 ps on the estimate (338 ps extracted).
 - The ECO repairs what the update breaks, within the frozen netlist's rules (cells may be
   added or resized, no start cell moves or goes). First the driver of a slew, capacitance
   or fanout miss takes its SLVT twin. A net still over the bar is split: the loads farther

@@ -82,6 +82,49 @@ set_max_transition 320.0 [current_design]
 # Every change is reported to the global router, which crashes unless its incremental mode is on.
 global_route -start_incremental
 
+# START CELLS
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# SLEW SPLITS
+# The trim gives the driver of a pin over 278 ps its SLVT twin, which cannot mend a net that a
+# flop drives. In flow-28, 32 pins stayed over that bar after the trim, and 16 of them were over
+# the sign-off's 320 ps, on nets of merge window flops (SDFHx1) that routed about 20% slower than
+# their global-route estimate. The far half of such a net's loads moves to a new buffer, which is
+# legalized and routed with the hold buffers below.
+set_max_transition 278.0 [current_design]
+set split_nets {}
+foreach pin [electrical_violators] {
+    set driver [pin_driver $pin]
+    if {$driver eq ""} {
+        error "no cell drives $pin"
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $split_nets} {
+            lappend split_nets [$iterm getNet]
+        }
+    }
+}
+set splits 0
+foreach net $split_nets {
+    set buffer [split_net $net base_$splits]
+    if {$buffer eq ""} {
+        puts "slew split: [$net getName] has fewer than two loads and is left as it is"
+        continue
+    }
+    puts "slew split: [$net getName] by [$buffer getName] ([[$buffer getMaster] getName])"
+    incr splits
+}
+set_max_transition 320.0 [current_design]
+if {$splits > 0} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/trim.spef
+    }
+}
+
 # HOLD
 # Global route repairs hold with the SRAMs where it put them, and the trim moves an SRAM's clock
 # pins by up to 5 ps afterwards: a later clock takes hold from the paths into the SRAM, an earlier
@@ -94,38 +137,34 @@ set hold_margin 2.0
 set hold [worst_slack -min]
 puts [format "worst hold %.2f ps before hold repair" $hold]
 if {$hold < $hold_margin} {
-    set start_cells {}
-    foreach inst [$block getInsts] {
-        dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
     estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $build/trim.spef
     }
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_cells $name]} {
-            lappend changed $inst
-        } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-            error "hold repair changed the start cell $name"
-        }
-    }
-    # The fractional-drive hold cells (HB*xp67) are on the dont-use list for the kit update.
-    foreach inst $changed {
-        foreach pattern $::env(FLOW_DONT_USE) {
-            if {[string match $pattern [[$inst getMaster] getName]]} {
-                error "hold repair used the dont-use cell [[$inst getMaster] getName] for [$inst getName]"
-            }
-        }
-    }
-    puts "hold repair: [llength $changed] new cells"
     report_eco $reports/eco_hold_repaired.txt
-    if {[llength $changed]} {
-        legalize_and_route $changed $start_cells $reports eco_hold
-        global_route -start_incremental
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+        error "hold repair changed the start cell $name"
     }
+}
+# The fractional-drive hold cells (HB*xp67) are on the dont-use list for the kit update.
+foreach inst $changed {
+    foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            error "hold repair used the dont-use cell [[$inst getMaster] getName] for [$inst getName]"
+        }
+    }
+}
+puts "slew splits and hold repair: [llength $changed] new cells"
+if {[llength $changed]} {
+    legalize_and_route $changed $start_cells $reports eco_hold
+    global_route -start_incremental
 }
 
 # Ending the router's incremental mode would drop the wires of each net that a swap touched, so
