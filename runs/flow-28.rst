@@ -118,7 +118,8 @@ not meet it. The script now walks the whole fan-in cone of D, through logic, and
 cone holds a register of the other clock counts as a first stage (commit ad6cd98). On this run's
 placed database the new test marks all five synchronizer first stages (three ``reg_clk``, two
 ``clk``) and also 33 ``reg_clk`` and 561 ``clk`` flops that take data across the register port's
-handshake. Those are only kept off the chain ends.
+handshake. Those are only kept off the chain ends. In the CI rehearsal of ad6cd98, chain 7 of the
+placed database ends on ``u_register_port.u_bridge.u_acknowledge_sync.stage2``.
 
 Slew. After the routed trim 32 pins were over the 278 ps bar that the base keeps for the kit
 update, and its SLVT step could swap only 6 drivers, since most of these nets are driven by
@@ -129,3 +130,25 @@ On the global-route estimate after the stage's closing full route the worst of t
 The routed-database stage now splits each net over 278 ps that the trim left: the far half of
 its loads moves to a new buffer, which is legalized and routed with the hold buffers, as the
 kit-update ECO already does for its own slew misses.
+
+The change was probed on this run's trimmed database (the routed-database stage alone, 8 threads,
+a build folder of its own). The four nets of those pins were split by a BUFx4 each, legalized and
+routed with the 8 hold buffers (24 nets routed again, clean). Extracted after the stage:
+
+.. code-block:: text
+
+                       flow-28            probe with the splits
+   setup at SS         +22.98 ps          +22.97 ps
+   hold at SS / FF     +14.50 / +2.12 ps  +14.49 / +2.12 ps
+   pins over 320 ps    16                 0
+   Vt swaps            18                 18
+
+Final, GDS and sign-off were not run on the probe, and neither change has been through a full
+``make signoff``. The sign-off figures of this run (``--record``) stayed in its clone and were
+not committed, so ``runs/signoff.csv`` still holds release 1.1's.
+
+Not checked
+-----------
+
+- The kit update and its ECO were not run on this database.
+- The SRAM figures are on the kit's typical-only macro views and are estimates.

@@ -47,3 +47,5 @@ bench-01,2026-12-25,bench and models (reassignment defects: the new cases fail o
 flow-25,2026-12-25,trim (make signoff of b9f63d9 from a fresh clone; route clean; routed trim stopped on DRT-1231 in its first route; u_record_queue.u_fifo_lo 9.5 ps ahead and at most 11.7 ps with any buffer sizes; slack from global-route estimates),40.8,0.0,10.0,0,0,,65842,
 flow-26,2026-12-25,trim (make signoff of da6c4d3 from a fresh clone; clock trunk and SRAM branches on M6 and M7; route clean; stopped by hand in the routed trim: u_progress_counter_1.u_bank0 18.1 ps ahead with no size or Vt inside; slack from global-route estimates),41.2,0.0,10.0,0,0,,,
 flow-27,2026-12-25,eco (make signoff of 19c7806 reusing synthesis to clock tree of the clean f918f31 run; route clean; routed trim left u_stripe_table.u_ram1 19.9 ps ahead and the routed-database stage stopped on the window; slack from global-route estimates after the closing full route),28.2,0.0,6.2,0,0,,,
+flow-28,2026-12-25,signoff (make signoff of 09b5593 from a fresh clone; route clean; all 19 SRAMs in the window after the routed trim; base sign-off failed crossings (scan chain 7 ends on a synchronizer first stage) and electrical (16 pins over 320 ps slew at SS); stopped before the kit update; slack and hold from sign-off),22.98,0.0,2.12,0,0,9188.5,,
+signoff-23,2026-12-25,sign-off of the flow-28 base with --record inside its make signoff (SIGNOFF FAIL: crossings and electrical; 25 checks passed; its figures in the clone were not committed),22.98,0.0,2.12,0,0,9188.5,,

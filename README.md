@@ -22,16 +22,17 @@ clock window.
 
 Main has moved on since release 1.1. The reassignment unit was mended (commits c708059 and
 454e75e): stripes that a rail held at its fence are now reissued even when the rail is released
-before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet laid
-out to sign-off. Three runs of its `make signoff` stopped at the routed SRAM clock trim or at the window check
-after it. In flow-25
-the record FIFO's long clock branch routed on M4 and M5 and came 15.6 ps later than its
-global-route figure, so the clock trunk and the SRAM branches now route on M6 and M7 (flow-26).
-In flow-27 every stage up to the routed trim passed and 18 of 19 SRAMs lie inside the 20 to
-30 ps window, but `u_stripe_table.u_ram1` sits at 19.9 ps, where no buffer size reaches
-(`signoff/pending`, runs/flow-27.rst). flow-27 also reused the stages before global route from
-the clean run of the commit before it, so it would not count as a release run even if it had
-passed. The figures below are release 1.1's, of the RTL before the change.
+before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet signed
+off. flow-25 to flow-27 stopped at the routed SRAM clock trim or at the window check after it.
+With SRAM taps tried on the estimate at the clock tree and the SRAM branches' guides kept on M6
+and M7 at global route, flow-28 (`make signoff` of 09b5593 from a fresh clone with an empty build
+folder) put all 19 SRAMs inside the window after the routed trim and reached sign-off, where the
+base failed two checks: scan chain 7 ended on a synchronizer's first stage (`crossings`), and 16
+pins on nets of merge window flops were over the 320 ps slew bar (`electrical`). Every other
+check of the base passed, with setup +23.0 ps at SS and hold +2.1 ps at FF. Both causes are
+mended on main (scan stitching in ad6cd98, slew splits in the routed-database stage after it),
+and no full run has been made of them yet (runs/flow-28.rst, `signoff/pending`). The figures
+below are release 1.1's, of the RTL before the change.
 
 Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
 measures again after each route it makes) instead of a table of past drift, hold repair after
@@ -80,17 +81,16 @@ are estimates.
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
   of both databases (`make views`).
-- Open: the held-stripe RTL has no signed-off layout. flow-27 reached a clean route (58,914
-  cells synthesized, the frozen outline at 53.0% at the floorplan, setup +28.2 ps and hold
-  +6.2 ps at FF on global-route estimates after the stage's closing full route) and stopped
-  after the routed trim, so `make signoff` on main ends non-zero there. The next run needs the
-  clock-tree stage to try other taps for a branch that stays short of its aim after sizing
-  (`u_stripe_table.u_ram1`), measured on the estimate rather than ranked by the model.
-- Weakness: one SRAM branch net (`u_progress_counter_1.u_bank0`) keeps 62.7 um of global-route
-  guides on M4 and M5, even after the global-route stage's closing full route, although the
-  clock range is M6 to M7, and the router's incremental passes had left a second one there
-  (flow-27). The cause was not found. The stage lists such nets. That SRAM still lies inside
-  its window.
+- Open: the held-stripe RTL has no signed-off layout. flow-28 reached sign-off (58,895 cells
+  synthesized, the frozen outline at 53.0% at the floorplan, a clean route of 684,556 um) and
+  failed `crossings` and `electrical` on the base, so `make signoff` on main has not yet passed.
+  The next run is a `make signoff` of the commit that mends both.
+- The global router's extra iterations, which clear overflow, reroute nets in 3D on every layer
+  whatever their range, and so had left up to three SRAM branch nets with 50 to 112 um on M2 to
+  M5 (flow-27, flow-28). The global-route stage now gives such a branch the guides of a first
+  route made without those iterations. Most of that overflow sits where the congestion report
+  gives one clock trunk net a usage of 200 against a capacity of 18, and why it counts so was
+  not found.
 - Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
   signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
   eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
