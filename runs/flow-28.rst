@@ -143,6 +143,9 @@ routed with the 8 hold buffers (24 nets routed again, clean). Extracted after th
    pins over 320 ps    16                 0
    Vt swaps            18                 18
 
+A session of its own on the probe's database and extraction, with the bar set to 278 ps, listed
+no pin over it either, so the margin for the kit update holds again on this database.
+
 Final, GDS and sign-off were not run on the probe, and neither change has been through a full
 ``make signoff``. The sign-off figures of this run (``--record``) stayed in its clone and were
 not committed, so ``runs/signoff.csv`` still holds release 1.1's.

@@ -30,7 +30,7 @@ folder) put all 19 SRAMs inside the window after the routed trim and reached sig
 base failed two checks: scan chain 7 ended on a synchronizer's first stage (`crossings`), and 16
 pins on nets of merge window flops were over the 320 ps slew bar (`electrical`). Every other
 check of the base passed, with setup +23.0 ps at SS and hold +2.1 ps at FF. Both causes are
-mended on main (scan stitching in ad6cd98, slew splits in the routed-database stage after it),
+mended on main (scan stitching in ad6cd98, slew splits in the routed-database stage in 977e4e1),
 and no full run has been made of them yet (runs/flow-28.rst, `signoff/pending`). The figures
 below are release 1.1's, of the RTL before the change.
 
@@ -165,7 +165,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 |---|---|
 | `make test` | what CI runs: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan, cell and scan shift checks with their failing cases, and the four-state reset check |
 | `make bench` | the eleven testbench runs in `signoff` |
-| `make place`, `make cts`, `make grt`, `make route`, `make trim`, `make eco`, `make final`, `make gds` | the base flow's stages into `build/flow/`, each redone only when its inputs' content changes (`trim` measures the SRAM clock pins and slews on the routed, extracted database and trims them, measuring again after each route; `eco` checks the SRAM window, adds hold buffers where hold is under 2 ps and swaps Vt on setup paths) |
+| `make place`, `make cts`, `make grt`, `make route`, `make trim`, `make eco`, `make final`, `make gds` | the base flow's stages into `build/flow/`, each redone only when its inputs' content changes (`trim` measures the SRAM clock pins and slews on the routed, extracted database and trims them, measuring again after each route; `eco` checks the SRAM window, splits nets still over 278 ps of slew, adds hold buffers where hold is under 2 ps and swaps Vt on setup paths) |
 | `make kit` | the updated kit (ban list, layer RC, extraction rules) derived from the installed platform into `build/kit/` |
 | `make eco-before`, `make kit-eco`, `make eco-timing`, `make eco-gds` | the kit-update ECO on the base's final database into `build/eco/`: timing before any change, the ECO, extracted timing after it, and its GDS |
 | `make check-floorplan`, `make check-cells`, `make scan-shift`, `make four-state`, `make port-clocks`, `make eco-check` | our own checks; each has a `-selftest` or `--cases` run that must fail on a broken input, `make kit-selftest` does the same for the kit script, and `make trim-selftest` for the routed-database stage's SRAM window check |
