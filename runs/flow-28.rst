@@ -146,8 +146,21 @@ routed with the 8 hold buffers (24 nets routed again, clean). Extracted after th
 A session of its own on the probe's database and extraction, with the bar set to 278 ps, listed
 no pin over it either, so the margin for the kit update holds again on this database.
 
-Final, GDS and sign-off were not run on the probe, and neither change has been through a full
-``make signoff``. The sign-off figures of this run (``--record``) stayed in its clone and were
+The probe's database then went through the final stage and GDS in this run's clone, and
+``signoff run signoff/rendezvous_engine.toml --only electrical,routing,placement,slack,drc`` with
+an output folder of its own:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  electrical   13 of 13 items passed, 161 s
+   PASS  slack        36 of 36 items passed, 162 s
+   PASS  routing      6 of 6 items passed, 554 s
+   PASS  drc          3 of 3 items passed, 633 s
+   SIGNOFF PARTIAL rendezvous_engine (not signed off): 5 passed; not run: lock, design, bench, ...
+
+The other checks, crossings among them, were not run on it (its scan chains are flow-28's), and
+neither change has been through a full ``make signoff``. The sign-off figures of this run (``--record``) stayed in its clone and were
 not committed, so ``runs/signoff.csv`` still holds release 1.1's.
 
 Not checked

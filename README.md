@@ -31,7 +31,9 @@ base failed two checks: scan chain 7 ended on a synchronizer's first stage (`cro
 pins on nets of merge window flops were over the 320 ps slew bar (`electrical`). Every other
 check of the base passed, with setup +23.0 ps at SS and hold +2.1 ps at FF. Both causes are
 mended on main (scan stitching in ad6cd98, slew splits in the routed-database stage in 977e4e1),
-and no full run has been made of them yet (runs/flow-28.rst, `signoff/pending`). The figures
+and no full run has been made of them yet (runs/flow-28.rst, `signoff/pending`). On flow-28's
+routed database, the new slew step passed sign-off's electrical, slack, routing, placement and
+drc checks (run with `--only`). The figures
 below are release 1.1's, of the RTL before the change.
 
 Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
