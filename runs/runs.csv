@@ -50,3 +50,4 @@ flow-27,2026-12-25,eco (make signoff of 19c7806 reusing synthesis to clock tree 
 flow-28,2026-12-25,signoff (make signoff of 09b5593 from a fresh clone; route clean; all 19 SRAMs in the window after the routed trim; base sign-off failed crossings (scan chain 7 ends on a synchronizer first stage) and electrical (16 pins over 320 ps slew at SS); stopped before the kit update; slack and hold from sign-off),22.98,0.0,2.12,0,0,9188.5,,
 signoff-23,2026-12-25,sign-off of the flow-28 base with --record inside its make signoff (SIGNOFF FAIL: crossings and electrical; 25 checks passed; its figures in the clone were not committed),22.98,0.0,2.12,0,0,9188.5,,
 flow-28-probe,2026-12-25,signoff --only (the routed-database stage of 977e4e1 on flow-28 trimmed database; four slew splits; final and GDS; electrical slack routing placement drc passed; other checks not run),22.97,0.0,2.12,0,0,9188.9,,
+flow-28-grt,2026-12-25,grt (flow-28 global-route database routed again without extra iterations with and without the clock tree non-default rules; overflow 470 and 198; the usage of 200 is the router NDR surcharge),,,,470,,,,

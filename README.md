@@ -90,9 +90,11 @@ are estimates.
 - The global router's extra iterations, which clear overflow, reroute nets in 3D on every layer
   whatever their range, and so had left up to three SRAM branch nets with 50 to 112 um on M2 to
   M5 (flow-27, flow-28). The global-route stage now gives such a branch the guides of a first
-  route made without those iterations. Most of that overflow sits where the congestion report
-  gives one clock trunk net a usage of 200 against a capacity of 18, and why it counts so was
-  not found.
+  route made without those iterations. More than half of that overflow is not wiring: where no
+  layer of its range has room for the doubled spacing of the tree's non-default rules, the
+  installed router charges a trunk net one hundred times its cost, a usage of 200 against a
+  capacity of 18. Routed again without the rules, flow-28's database overflowed by 198 instead
+  of 470 before the extra iterations (runs/flow-28-grt.rst). The flow keeps the rules.
 - Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
   signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
   eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
