@@ -105,12 +105,12 @@ First review
      - Macro clock pins tapped from the register tree 20 to 30 ps ahead of their flops.
      - hold at FF in ``signoff`` timing; clock tree run record with the offset and the
        hold buffer count
-     - pass: hold +2.3 ps at FF extracted (flow-23, signoff-19, release 1.1), after 4,093
-       hold buffers from global route and ten more where the SRAM trim had moved the context
-       store's clock 5.1 ps later. By class (``make hold-buffers`` on flow-20, which repeats
-       flow-19's 4,134): 101 (2.4%) protect SRAM inputs, 2,270 input ports (1,634 of them the
-       rail completions), 1,633 scan-in paths and 112 register D inputs. All 19 SRAMs sit
-       inside the window, 22.3 to 28.0 ps ahead (``port-clocks`` on flow-23)
+     - pass: hold +2.1 ps at FF extracted (flow-29, signoff-26), after the hold
+       buffers from global route and eleven more where the routed SRAM trim had moved SRAM
+       clocks. By class (``make hold-buffers`` on flow-29): of 3,847, 44 (1.1%) protect SRAM
+       inputs, 2,042 input ports (1,420 of them the rail completions), 1,649 scan-in paths and
+       60 register D inputs. All 19 SRAMs sit inside the window, 21.5 to 28.1 ps ahead
+       (``port-clocks`` on flow-29)
 
 Second review
 -------------

@@ -104,26 +104,26 @@ Port skew is the largest distance of a port register's clock arrival from the me
      - base: mean arrival, port skew (ps)
      - ECO: mean arrival, port skew (ps)
    * - ``clk``, SS
-     - 334.9, 42.6
-     - 343.7, 43.7
+     - 325.4, 38.5
+     - 333.7, 39.3
    * - ``clk``, FF
-     - 205.3, 34.8
-     - 210.4, 35.4
+     - 192.1, 31.6
+     - 196.4, 32.3
    * - ``reg_clk``, SS
-     - 72.6, 1.5
-     - 73.9, 1.6
+     - 76.2, 1.1
+     - 77.6, 1.2
    * - ``reg_clk``, FF
-     - 42.6, 1.8
-     - 43.2, 1.8
+     - 43.8, 1.0
+     - 44.5, 1.1
 
-The base figures are from run flow-23 and the ECO figures from run eco-13 (release 1.1). The
-sign-off of each (signoff-19 and signoff-20) reads the same mean at SS, and a port skew of
-42.6 and 43.7 ps. The limit on port skew is 60.2 ps for ``clk``. At TT the sign-off puts the
-mean ``clk`` arrival at 251.3 ps (base) and 257.7 ps (ECO). The descriptor registers at the west pins sit behind clock gates and arrive earliest,
-42 ps ahead of the mean at SS, and the completion capture registers at the east pins 26 ps
-behind it.
+The base figures are from run flow-29 and the ECO figures from run eco-14 (commit 5328ae4). The
+sign-off of each (signoff-26 and signoff-27) reads the same mean at SS, and a port skew of
+38.5 and 39.3 ps. The limit on port skew is 60.2 ps for ``clk``. At TT the sign-off puts the
+mean ``clk`` arrival at 239.7 ps (base) and 245.5 ps (ECO). The descriptor registers at the
+west pins sit behind clock gates and arrive earliest, 38.5 ps ahead of the mean at SS, and the
+record queue's registers at the west pins latest, 20.5 ps behind it.
 
-Hold inside the block is +2.3 ps at FF on the base and +2.6 ps on the ECO database. Sign-off's
+Hold inside the block is +2.1 ps at FF on the base and +2.2 ps on the ECO database. Sign-off's
 closing notes for this kit report hold inside a block 4 to 6 ps worse in flat timing at a top
 than in the block alone, so a top that times this block flat should expect hold misses inside
 it and leave room for hold buffers; the block's own margin was not raised for it.
@@ -179,8 +179,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
    :header-rows: 1
 
    * - figure
-     - base (signoff-19)
-     - ECO (signoff-20)
+     - base (signoff-26)
+     - ECO (signoff-27)
    * - static IR drop, VDD
      - 1.26% (8.8 mV)
      - 1.26% (8.8 mV)
@@ -188,8 +188,8 @@ the chip's budget. The SRAM power used for the analysis is 3.0 mW per 256x128, 1
      - 1.18% (8.3 mV)
      - 1.18% (8.3 mV)
    * - power at TT on the workload run
-     - 126.6 mW, of which 106.9 mW in the SRAMs
-     - 126.9 mW
+     - 127.1 mW, of which 106.9 mW in the SRAMs
+     - 127.3 mW
 
 The worst drop of each net is at a command FIFO on the east edge. The SRAM figures are the
 flat values above, so power and IR drop are estimates.
@@ -205,7 +205,7 @@ base's final database. It first mends what the update breaks electrically: the d
 slew, capacitance or fanout miss takes its SLVT twin, and a net still over the bar has its far
 loads split onto a new buffer, legalized alone and routed with its nets (hold misses would
 get hold buffers the same way). It then swaps logic cells on the paths that the update made
-slow to their SLVT twins. The table is from release 1.1 (flow-23 and eco-13). The base keeps
+slow to their SLVT twins. The table is from flow-29 and eco-14 (commit 5328ae4). The base keeps
 every slew within 278 ps extracted, so the update raised no pin over the 320 ps bar and the
 ECO only swapped; its slew repair was shown on the earlier eco-08 miss in eco-11.
 
@@ -213,32 +213,32 @@ ECO only swapped; its slew repair was shown on the earlier eco-08 miss in eco-11
    :header-rows: 1
 
    * - figure
-     - base (flow-23)
+     - base (flow-29)
      - with the updated kit, before the ECO
-     - after the ECO (eco-13)
+     - after the ECO (eco-14)
    * - setup slack at SS (ps)
-     - +23.4
-     - -12.2
-     - +13.6
+     - +25.9
+     - -18.0
+     - +18.1
    * - hold slack at FF (ps)
-     - +2.3
-     - +2.6
-     - +2.6
+     - +2.1
+     - +2.2
+     - +2.2
    * - worst slew at SS (ps, limit 320)
-     - 265.5
+     - 276.5
      -
-     - 285.7
+     - 295.5
    * - standard cells changed
      -
      -
-     - 196 Vt swaps (0.29%), none added, removed or moved
+     - 207 Vt swaps (0.32%), none added, removed or moved
    * - SLVT share
-     - 16.3%
+     - 15.7%
      -
-     - 16.6%
+     - 16.0%
 
 The ECO database keeps the base's outline, pins, macros, placement and wires. Only the Vt of
-196 logic cells differs. Both databases passed sign-off (signoff-19 and signoff-20). An ECO
+207 logic cells differs. Both databases passed sign-off (signoff-26 and signoff-27). An ECO
 may add buffers and fill around them, never move or remove a start cell.
 
 Rebuilding the databases

@@ -51,3 +51,11 @@ flow-28,2026-12-25,signoff (make signoff of 09b5593 from a fresh clone; route cl
 signoff-23,2026-12-25,sign-off of the flow-28 base with --record inside its make signoff (SIGNOFF FAIL: crossings and electrical; 25 checks passed; its figures in the clone were not committed),22.98,0.0,2.12,0,0,9188.5,,
 flow-28-probe,2026-12-25,signoff --only (the routed-database stage of 977e4e1 on flow-28 trimmed database; four slew splits; final and GDS; electrical slack routing placement drc passed; other checks not run),22.97,0.0,2.12,0,0,9188.9,,
 flow-28-grt,2026-12-25,grt (flow-28 global-route database routed again without extra iterations with and without the clock tree non-default rules; overflow 470 and 198; the usage of 200 is the router NDR surcharge),,,,470,,,,
+flow-29,2026-12-25,final (make signoff of f3f1ee1 from a fresh clone with an empty build; route clean; three trim rounds; 3 slew splits and 11 hold buffers in the routed-database stage; all stages and own checks passed),25.9,0.0,2.1,0,0,9196,65475,57.3
+eco-14,2026-12-25,kit-update ECO of flow-29 (207 Vt swaps; before -18.0 ps; no electrical or hold repair needed; eco-timing met),18.1,0.0,2.2,0,0,9196,65475,57.3
+signoff-24,2026-12-25,sign-off of the flow-29 base with --record inside the make signoff of f3f1ee1 (SIGNOFF FAIL only on the two pending rows with nothing under them; 25 checks passed),25.9,0.0,2.1,0,0,9196,65475,57.3
+signoff-25,2026-12-25,sign-off of the eco-14 ECO with --record inside the make signoff of f3f1ee1 (SIGNOFF FAIL only on the two pending rows with nothing under them; 26 checks passed),18.1,0.0,2.2,0,0,9196,65475,57.3
+signoff-26,2026-12-25,sign-off of the flow-29 base with --record in the make signoff of 5328ae4 on the flow-29 build (SIGNOFF PASS),25.9,0.0,2.1,0,0,9196,65475,57.3
+signoff-27,2026-12-25,sign-off of the eco-14 ECO with --record in the make signoff of 5328ae4 on the flow-29 build (SIGNOFF PASS),18.1,0.0,2.2,0,0,9196,65475,57.3
+signoff-28,2026-12-25,release sign-off of the flow-29 base (make release of 5328ae4 on the flow-29 build; --release; SIGNOFF PASS; figures within the record),25.9,0.0,2.1,0,0,9196,65475,57.3
+signoff-29,2026-12-25,release sign-off of the eco-14 ECO (make release of 5328ae4 on the flow-29 build; --release; SIGNOFF PASS; figures within the record),18.1,0.0,2.2,0,0,9196,65475,57.3

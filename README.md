@@ -8,70 +8,58 @@ returns one 128-bit completion record per message. A rail that stalls or goes do
 fenced, and its outstanding stripes are reissued on the other rails. The block holds 19
 SRAM macros.
 
-![routed design](doc/images/routed_small.png)
+![routed design, run flow-29](doc/images/routed_small.png)
 
-The current release is 1.1, built from commit 4a1106b (runs flow-23 and eco-13): both its
-databases gave SIGNOFF PASS (signoff-19 and signoff-20, with `--record`) and then passed the
-release bars with `--release` (signoff-21 and signoff-22). Its `make signoff` ran from a fresh
-clone with an empty build folder; every stage and own check passed, but its two sign-off calls
-were given `--record --release` together, which signoff refuses, so the four sign-off runs were
-made on that same build afterwards. `make release` now runs the release bars on their own.
-The previous release is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07, with
-`--release` in signoff-13 and signoff-14); one of its SRAMs sits 0.3 ps outside the planned
-clock window.
+The current release is 1.1, built from commit 4a1106b (runs flow-23 and eco-13, with
+`--release` in signoff-21 and signoff-22), of the RTL before the reassignment fix. The release
+before it is 1.0, built from commit 0ccfa27 (runs flow-17 and eco-07).
 
-Main has moved on since release 1.1. The reassignment unit was mended (commits c708059 and
-454e75e): stripes that a rail held at its fence are now reissued even when the rail is released
-before the walk reaches them, and an idle rail's timer stays at zero. That RTL is not yet signed
-off. flow-25 to flow-27 stopped at the routed SRAM clock trim or at the window check after it.
-With SRAM taps tried on the estimate at the clock tree and the SRAM branches' guides kept on M6
-and M7 at global route, flow-28 (`make signoff` of 09b5593 from a fresh clone with an empty build
-folder) put all 19 SRAMs inside the window after the routed trim and reached sign-off, where the
-base failed two checks: scan chain 7 ended on a synchronizer's first stage (`crossings`), and 16
-pins on nets of merge window flops were over the 320 ps slew bar (`electrical`). Every other
-check of the base passed, with setup +23.0 ps at SS and hold +2.1 ps at FF. Both causes are
-mended on main (scan stitching in ad6cd98, slew splits in the routed-database stage in 977e4e1),
-and no full run has been made of them yet (runs/flow-28.rst, `signoff/pending`). On flow-28's
-routed database, the new slew step passed sign-off's electrical, slack, routing, placement and
-drc checks (run with `--only`). The figures
-below are release 1.1's, of the RTL before the change.
+Main, at commit 5328ae4, is signed off at both levels but is not yet a release. Its layout
+(runs flow-29 and eco-14) was built by `make signoff` of f3f1ee1 in a fresh clone with an empty
+build folder, whose flow inputs are those of 5328ae4 byte for byte. In that run both sign-offs
+failed only on two rows of `signoff/pending` with nothing left under them. With the rows
+removed, `make signoff` of 5328ae4 on that build kept every stage by its content hash and gave
+SIGNOFF PASS at the base and the ECO (signoff-26 and signoff-27), and `make release` passed the
+release bars (signoff-28 and signoff-29). A release needs a `make signoff` that starts from an
+empty build folder, which is the next run.
 
-Release 1.1 brings an SRAM clock trim that measures the routed, extracted database (and
-measures again after each route it makes) instead of a table of past drift, hold repair after
-that trim, a slew margin for the kit update derived from the global-route estimate's measured
-error, and a kit-update ECO that can repair slew and hold by driver Vt, load splitting and hold
-buffers with a route of the changed nets (shown on an earlier miss in eco-11 and eco-12).
+Main carries the mended reassignment unit (commits c708059 and 454e75e): stripes that a
+rail held at its fence are reissued even when the rail is released before the walk reaches
+them, and an idle rail's timer stays at zero. Its layout adds SRAM clock taps tried on the
+estimate at the clock tree, SRAM branch guides kept on M6 and M7 at global route, scan chains
+kept off synchronizers whose input cone holds a register of the other clock, and slew splits
+in the routed-database stage.
 
 ## Targets and results
 
 The base column is the database built on the kit as installed, the ECO column the same
-database after the kit update. The base column comes from runs flow-23 and signoff-19, the ECO
-column from runs eco-13 and signoff-20 (release 1.1), unless a cell names another run. SRAM
+database after the kit update. The base column comes from runs flow-29 and signoff-26, the ECO
+column from runs eco-14 and signoff-27 (commit 5328ae4), unless a cell names another run. SRAM
 timing and power rest on the kit's typical-only macro views, so figures that involve the macros
 are estimates.
 
 | target | specification | base | ECO |
 |---|---|---|---|
-| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +23.4 ps at SS, extracted | +13.6 ps at SS (-12.2 ps before the ECO) |
-| hold | no violation at SS and FF, 10 ps uncertainty | +19.9 ps at SS, +2.3 ps at FF | +18.8 ps at SS, +2.6 ps at FF |
-| slew | at most 320 ps (the sign-off's bar) | met, worst 265.5 ps at SS | met, worst 285.7 ps at SS |
+| core clock `clk` | 830 MHz (1.2047 ns), setup at SS with 5% OCV and 30 ps uncertainty | +25.9 ps at SS, extracted | +18.1 ps at SS (-18.0 ps before the ECO) |
+| hold | no violation at SS and FF, 10 ps uncertainty | +8.2 ps at SS, +2.1 ps at FF | +9.9 ps at SS, +2.2 ps at FF |
+| slew | at most 320 ps (the sign-off's bar) | met, worst 276.5 ps at SS | met, worst 295.5 ps at SS |
 | port budgets | rail completions 65%, rail commands 45%, host 40%, status 50%, register port 50% | met in both modes | met in both modes |
-| port register skew of `clk` | at most 5% of the period (60.2 ps) | 42.6 ps at SS | 43.7 ps at SS |
-| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | 19 of 19 inside (22.3 to 28.0 ps) | 19 of 19 inside (22.9 to 29.0 ps) |
+| port register skew of `clk` | at most 5% of the period (60.2 ps) | 38.5 ps at SS | 39.3 ps at SS |
+| SRAM clock pins | 20 to 30 ps ahead of the mean `clk` arrival at FF (plan) | 19 of 19 inside (21.5 to 28.1 ps) | 19 of 19 inside (22.6 to 28.4 ps) |
 | sustained stripe rate | at least 95 per 100 cycles | 100 | same netlist |
 | completion stall cycles | 0 | 0 | same netlist |
 | one-stripe messages | one per two cycles | 50 per 100 cycles (bench run workload) | same netlist |
 | record latency east to west | at most 8 cycles | 7 | same netlist |
 | window depth W | 48 to 96, nearest 50,000 placed cells | 48 | 48 |
-| placed cells | about 50,000 | 56,786 synthesized, 63,555 routed (taps and fill aside) | 63,555 |
-| utilization | 52% at the floorplan | 52.2% at the floorplan, 56.4% routed (fill left out) | same |
+| placed cells | about 50,000 | 58,895 synthesized, 65,475 routed (taps and fill aside) | 65,475 |
+| utilization | 52% at the floorplan | 53.0% at the floorplan, 57.3% routed (fill left out) | same |
 | outline | 1.6 tall to 1 wide, die at most 35,800 um2 | die 150.606 x 237.600 um, 35,784 um2 | same, frozen |
-| SLVT share | at most 35% of cells | 16.3% | 16.6% |
+| SLVT share | at most 35% of cells | 15.7% | 16.0% |
 | banned cells of the kit update | none | none | none |
-| cells changed by the ECO | at most 10% of standard cells | | 196 (0.29%), Vt swaps only |
-| scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,205 to 1,206 and 1 x 82 flops, all shifting | same |
+| cells changed by the ECO | at most 10% of standard cells | | 207 (0.32%), Vt swaps only |
+| scan | 7 chains of `clk` flops, 1 of `reg_clk` flops | 7 x 1,255 and 1 x 82 flops, all shifting | same |
 | static IR drop | at most 3% per net | 1.26% (8.8 mV) on the worse net | 1.26% (8.8 mV) |
-| power | no limit | 126.6 mW at TT on the workload run (estimate) | 126.9 mW |
+| power | no limit | 127.1 mW at TT on the workload run (estimate) | 127.3 mW |
 | DRC and LVS | no class beyond a stock block's | clean | clean |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 | same |
 
@@ -82,11 +70,10 @@ are estimates.
   W = 48 with all 19 macros (frozen), the self-checking testbench (eleven runs), constraints
   for modes `func` and `shift`, our own flow from synthesis to GDS, the kit-update script
   (`eco/kit_update.py`), the kit-update ECO and its sign-off variant, and the hand-off views
-  of both databases (`make views`).
-- Open: the held-stripe RTL has no signed-off layout. flow-28 reached sign-off (58,895 cells
-  synthesized, the frozen outline at 53.0% at the floorplan, a clean route of 684,556 um) and
-  failed `crossings` and `electrical` on the base, so `make signoff` on main has not yet passed.
-  The next run is a `make signoff` of the commit that mends both.
+  of both databases (`make views`). Both levels of the held-stripe RTL are signed off at
+  commit 5328ae4.
+- Open: a `make signoff` of main from an empty build folder, to make release 1.2. The layout
+  signed off at 5328ae4 was built from f3f1ee1, whose flow inputs are the same byte for byte.
 - The global router's extra iterations, which clear overflow, reroute nets in 3D on every layer
   whatever their range, and so had left up to three SRAM branch nets with 50 to 112 um on M2 to
   M5 (flow-27, flow-28). The global-route stage now gives such a branch the guides of a first
@@ -95,12 +82,12 @@ are estimates.
   installed router charges a trunk net one hundred times its cost, a usage of 200 against a
   capacity of 18. Routed again without the rules, flow-28's database overflowed by 198 instead
   of 470 before the extra iterations (runs/flow-28-grt.rst). The flow keeps the rules.
-- Sign-off: release 1.1's base (flow-23) and ECO (eco-13) passed in signoff-19 and
-  signoff-20 and with `--release` in signoff-21 and signoff-22. Release 1.0 (flow-17 and
-  eco-07) passed with `--release` in signoff-13 and signoff-14. The macro views are typical
+- Sign-off: the base (flow-29) and ECO (eco-14) of 5328ae4 passed in signoff-26 and
+  signoff-27 and with `--release` in signoff-28 and signoff-29. Release 1.1 (flow-23 and
+  eco-13) passed with `--release` in signoff-21 and signoff-22. The macro views are typical
   only, so macro timing, power and IR drop are estimates. The DRC deck ran on 77 of the die's
-  384 windows, and 135,327 markers in rules that stock blocks also break were not judged
-  (signoff-19).
+  384 windows, and 133,019 markers in rules that stock blocks also break were not judged
+  (signoff-26).
 - Our own checks, run by `make signoff` on the final databases: banned cells, SLVT share and
   utilization (`make check-cells`), scan shift through all eight chains (`make scan-shift`),
   floorplan and scan targets (`make check-floorplan`), the four-state reset check
@@ -113,33 +100,29 @@ are estimates.
 - The kit-update ECO repairs slew by an SLVT driver and by splitting a net's far loads onto
   a new buffer (shown on eco-08's miss in eco-09 and eco-11), and hold by hold buffers
   (exercised with a raised margin on a copy in eco-12: 6 buffers, hold at FF +3.35 to
-  +5.68 ps). In eco-13 neither was needed: the base's slew margin kept every pin under the
-  bar after the update, and hold stayed above the 2 ps margin. Its route passes twice over
+  +5.68 ps). In eco-13 and eco-14 neither was needed: the base's slew margin kept every pin
+  under the bar after the update, and hold stayed above the 2 ps margin. Its route passes twice over
   the whole die (about 10 minutes each, 29 GB on 8 threads).
-- The SRAM trim on the routed database took three rounds in flow-22 and flow-23: a resized
-  branch can land up to 22 ps from its figure once routed, so the trim measures again on a
-  new extraction after each route. Its Vt swaps moved the context store's clock 5.1 ps later,
-  which left its write data 1.17 ps short of hold at FF; the routed-database stage now adds
-  hold buffers (ten in flow-23).
-- Hold buffers are counted by class (`make hold-buffers`) in runs/flow-20.rst and, for
-  release 1.1, runs/flow-23.rst: of 4,104 (6.5% of the cells), the input ports take 2,269
-  (the rail completion inputs 1,630) and scan-in paths 1,620. No fix is made yet.
-- Weakness: hold at FF is +2.3 ps on the base and +2.6 ps on the ECO. Sign-off's closing
+- The SRAM trim on the routed database took three rounds in flow-22, flow-23 and flow-29: a
+  resized branch can land up to 22 ps from its figure once routed, so the trim measures again
+  on a new extraction after each route. Its Vt swaps move SRAM clocks, and the routed-database
+  stage then adds hold buffers (ten in flow-23, eleven in flow-29, where hold at FF went from
+  -9.11 to +2.10 ps).
+- Hold buffers are counted by class (`make hold-buffers`), on flow-29: of
+  3,847 (5.9% of the cells), the input ports take 2,042 (the rail completion inputs 1,420,
+  the host descriptors 532), scan-in paths 1,649, register D inputs 60 and SRAM inputs 44.
+  No fix is made yet.
+- Weakness: hold at FF is +2.1 ps on the base and +2.2 ps on the ECO. Sign-off's closing
   notes for this kit report hold inside a block 4 to 6 ps worse in flat timing at a top than
   alone, so a top that times the block flat may find hold misses (integration notes, Clocks).
-- The base's setup margin at SS is +23.4 ps (flow-23) against the plan's 40 ps for the kit
-  update. The update took it to -12.2 ps, which the ECO closed with 196 swaps, so the margin
-  was not raised.
-- Release 1.1's `make signoff` (4a1106b) passed `--record --release` to both sign-off calls,
-  which signoff 1.6d refuses in one run; both calls ended in SIGNOFF ERROR and make signoff
-  exited 2 on them alone. The four sign-off runs were then made on that build. From the next
-  commit on, make signoff records and `make release` applies the release bars.
-- The release candidate d3559e3 removed the well taps and end caps within 5 um of a cell
-  that its SRAM trim resized (53 in flow-21), since the fill they share a master with was
-  told by master. Fill has been removed by its instance names since commit 71c7e63.
+- The base's setup margin at SS is +25.9 ps (flow-29) against the plan's 40 ps for the kit
+  update. The update took it to -18.0 ps, which the ECO closed with 207 Vt swaps, so the
+  margin was not raised.
+- The routed SRAM trim leaves a global-route congestion report under an unprintable name in
+  the checkout's top folder (flow-29), because the installed router writes one when its
+  incremental mode starts without a report file name. It is untracked and changes no result.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
-  (`u_ram1.wdata[121]`, a bit of the last stripe's byte count, in the CI rehearsal of
-  b9f63d9). Segments 1 to 3 of a row carry copies of fields that only segment 0's copy is
+  (`u_ram1.wdata[121]`, a bit of the last stripe's byte count, again in signoff-26). Segments 1 to 3 of a row carry copies of fields that only segment 0's copy is
   read from, so no test can observe it.
 - The locked limits give port budgets only for each mode's own ports.
   `signoff/rendezvous_engine.toml` adds 50% budgets for the scan ports in `func` and the
