@@ -78,7 +78,9 @@ foreach inst [$block getInsts] {
 }
 
 # Every change is reported to the global router, which crashes unless its incremental mode is on.
-global_route -start_incremental
+# Started without a file name, the router's incremental mode writes its congestion report under
+# an unprintable name in the working folder (flow-29).
+global_route -start_incremental -congestion_report_file $reports/kit_eco_incremental.rpt
 set swaps [open $reports/eco_swaps.txt w]
 
 # ELECTRICAL REPAIR
@@ -182,7 +184,7 @@ if {[llength $changed]} {
         error "check_placement is not clean after fill"
     }
     global_connect
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $reports/kit_eco_incremental.rpt
 }
 
 # VT SWAP

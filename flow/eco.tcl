@@ -80,7 +80,9 @@ puts "pins over 278 ps after the trim: [llength $violators]"
 set_max_transition 320.0 [current_design]
 
 # Every change is reported to the global router, which crashes unless its incremental mode is on.
-global_route -start_incremental
+# Started without a file name, the router's incremental mode writes its congestion report under
+# an unprintable name in the working folder (flow-29).
+global_route -start_incremental -congestion_report_file $reports/eco_incremental.rpt
 
 # START CELLS
 set start_cells {}
@@ -164,7 +166,7 @@ foreach inst $changed {
 puts "slew splits and hold repair: [llength $changed] new cells"
 if {[llength $changed]} {
     legalize_and_route $changed $start_cells $reports eco_hold
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $reports/eco_incremental.rpt
 }
 
 # Ending the router's incremental mode would drop the wires of each net that a swap touched, so

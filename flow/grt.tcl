@@ -165,7 +165,9 @@ proc trim_buffers {buffers} {
 
 # A pin left more than 1.5 ps from its aim takes its first buffer through the sizes as well, and
 # then its last buffer again under the first's new size.
-global_route -start_incremental
+# Started without a file name, the router's incremental mode writes its congestion report under
+# an unprintable name in the working folder (flow-29).
+global_route -start_incremental -congestion_report_file $reports/grt_incremental.rpt
 set errors [trim_buffers $last_buffers]
 set missing {}
 dict for {inst error} $errors {
@@ -212,7 +214,7 @@ estimate_parasitics -global_routing
 # splits any net that the update takes over 320 ps. Capacitance keeps its 15% (worst 16.2 fF of
 # 23.0 fF routed).
 repair_design -slew_margin 36 -cap_margin 15
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/grt_incremental.rpt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
@@ -238,14 +240,14 @@ set_input_delay {*}$core -min -17 $core_inputs
 repair_timing -hold -hold_margin 10
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/grt_incremental.rpt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # Hold buffers cost a few picoseconds of setup, which a last pass wins back.
 repair_timing -setup -setup_margin 40 -repair_tns 100
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $reports/grt_incremental.rpt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
 check_placement -verbose

@@ -217,7 +217,9 @@ for {set round 1} {1} {incr round} {
     puts $report [format "round %d: mean clk arrival %.1f ps" $round [expr {$mean * 1e12}]]
     # Every swap is reported to the global router, which crashes unless its incremental mode is on.
     if {!$incremental} {
-        global_route -start_incremental
+        # Started without a file name, the router's incremental mode writes its congestion report under
+        # an unprintable name in the working folder (flow-29).
+        global_route -start_incremental -congestion_report_file $reports/trim_incremental.rpt
         set incremental 1
     }
     lassign [trim_round $round $mean $report] resized swaps
@@ -256,7 +258,7 @@ close $report
 # repairs with a margin that keeps nets under the bar, and a net still over it is listed here and
 # left to the kit-update ECO, which splits it.
 if {!$incremental} {
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $reports/trim_incremental.rpt
     set incremental 1
 }
 set_max_transition 278.0 [current_design]

@@ -21,7 +21,8 @@ failed only on two rows of `signoff/pending` with nothing left under them. With 
 removed, `make signoff` of 5328ae4 on that build kept every stage by its content hash and gave
 SIGNOFF PASS at the base and the ECO (signoff-26 and signoff-27), and `make release` passed the
 release bars (signoff-28 and signoff-29). A release needs a `make signoff` that starts from an
-empty build folder, which is the next run.
+empty build folder, which is the next run. The commits after 5328ae4 change documents and the
+file names of the router's congestion reports only.
 
 Main carries the mended reassignment unit (commits c708059 and 454e75e): stripes that a
 rail held at its fence are reissued even when the rail is released before the walk reaches
@@ -118,9 +119,10 @@ are estimates.
 - The base's setup margin at SS is +25.9 ps (flow-29) against the plan's 40 ps for the kit
   update. The update took it to -18.0 ps, which the ECO closed with 207 Vt swaps, so the
   margin was not raised.
-- The routed SRAM trim leaves a global-route congestion report under an unprintable name in
-  the checkout's top folder (flow-29), because the installed router writes one when its
-  incremental mode starts without a report file name. It is untracked and changes no result.
+- flow-29's routed SRAM trim left a global-route congestion report under an unprintable name
+  in the checkout's top folder, because the installed router writes one when its incremental
+  mode starts without a report file name. Every such start in the flow and the ECO now names
+  its report; no full run has used that yet.
 - Weakness: one mutant survives, an inverted write-data bit of stripe table bank 1
   (`u_ram1.wdata[121]`, a bit of the last stripe's byte count, again in signoff-26). Segments 1 to 3 of a row carry copies of fields that only segment 0's copy is
   read from, so no test can observe it.
