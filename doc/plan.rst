@@ -326,7 +326,8 @@ Power and clock
   its incremental passes had left two branch nets on M4 and M5 (flow-27). The router's extra
   iterations, which clear overflow, reroute nets in 3D on every layer whatever their range, so a
   branch that the full route still leaves below M6 takes the guides of a first route made
-  without them. A branch that is still more than 3 ps from the aim after its first buffer
+  without them. More than half of the overflow that they clear is the installed router's
+  surcharge on the trunk's non-default-rule nets, not wiring (flow-28-grt). A branch that is still more than 3 ps from the aim after its first buffer
   is sized tries the six choices of tap and buffer count that the model ranks nearest, each
   built and sized on the estimate, and keeps the nearest measured one, because the model's
   error differs from tap to tap (in flow-27 a stripe table SRAM stayed 7.5 ps short on a
@@ -392,6 +393,8 @@ Cells and the kit update
   routed-database stage splits such a net as the ECO does (below), with its hold buffers.
   The global-route stage's closing full route comes after its slew repair, and in flow-28 it
   left four nets of merge window flops at up to 284 ps on the estimate (338 ps extracted).
+  In flow-29 the routed-database stage split three such nets, and sign-off found no pin over
+  320 ps (worst 276.5 ps at SS, 295.5 ps after the kit update).
 - The ECO repairs what the update breaks, within the frozen netlist's rules (cells may be
   added or resized, no start cell moves or goes). First the driver of a slew, capacitance
   or fanout miss takes its SLVT twin. A net still over the bar is split: the loads farther
